@@ -251,8 +251,8 @@ bands:
 * the score is S(q) = q A(q) - T.
 
 The best candidate q* has the largest score, the smaller q on a tie. The estimate e[m] is q* when S(q*) is greater
-than EST_CTRL.conf_thresh, and 0 otherwise. An estimate of 0 turns off the filtering that depends on it. LAST_EST
-reads the estimate of the latest MB.
+than EST_CTRL.conf_thresh, and 0 otherwise. An estimate of 0 turns off the filtering that depends on it. S(1) is
+always 0, so the estimate is never 1. LAST_EST reads the estimate of the latest MB.
 
 Deblocking
 ~~~~~~~~~~
