@@ -1,0 +1,26 @@
+// Test clock multiplexer
+
+module bnr_clock_mux (
+  input  logic clk_a,
+  input  logic clk_b,
+  input  logic select,
+  output logic clk_out
+);
+
+  logic select_n;
+
+  // Build the mux from kit cells so that synthesis keeps it whole
+  INVx1_ASAP7_75t_R u_select_inv (
+    .A (select),
+    .Y (select_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_mux (
+    .A1 (clk_a),
+    .A2 (select_n),
+    .B1 (clk_b),
+    .B2 (select),
+    .Y  (clk_out)
+  );
+
+endmodule

@@ -1,0 +1,180 @@
+// Horizontal-edge filter
+
+module bnr_filter_h (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             scan_en,
+
+  // Vertically filtered lines
+  input  logic             line_valid,
+  input  logic [4:0]       line_dest,
+  input  logic [127:0]     line_data,
+
+  // Beat to send, decoded by the sequencer
+  input  logic             beat_valid,
+  input  logic [1:0]       beat_p_source,
+  input  logic [1:0]       beat_q_source,
+  input  logic [1:0]       beat_d_slot,
+  input  logic [1:0]       beat_column,
+  input  logic [2:0]       beat_position,
+  input  logic             beat_filter,
+  input  logic [1:0]       beat_index,
+  input  logic             beat_user,
+  input  logic             beat_last,
+
+  // Held lines and thresholds
+  input  logic [2:0][31:0] above_luma,
+  input  logic [2:0][31:0] above_chroma,
+  input  logic [3:0][30:0] thresholds_inner,
+
+  // Filtered beat
+  output logic             out_valid,
+  output logic [31:0]      out_data,
+  output logic             out_user,
+  output logic             out_last
+);
+
+  localparam int SLOTS = 13;
+  localparam int CHROMA_SLOTS = 3;
+  localparam logic [1:0] P_LUMA = 2'd1;
+  localparam logic [1:0] P_INNER = 2'd2;
+  localparam logic [1:0] P_CHROMA = 2'd3;
+  localparam logic [1:0] Q_TOP = 2'd0;
+  localparam logic [1:0] Q_INNER = 2'd1;
+  localparam logic [1:0] Q_CR = 2'd3;
+
+  function automatic logic [31:0] word_of(input logic [127:0] line, input logic [1:0] index);
+    logic [31:0] word;
+    word = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (index == 2'(k)) begin
+        word = line[32*k +: 32];
+      end
+    end
+    return word;
+  endfunction
+
+  logic [127:0]     staging [SLOTS];
+  logic [63:0]      chroma_staging [CHROMA_SLOTS];
+  logic [31:0]      window [6];
+  logic [31:0]      window_q [6];
+  logic             window_valid;
+  logic             window_filter;
+  logic [2:0]       window_position;
+  logic [1:0]       window_index;
+  logic [1:0]       window_flags;
+  logic             filter_valid;
+  logic [1:0]       filter_flags;
+  logic [30:0]      thresholds;
+  logic [7:0]       column_out [4];
+  logic [7:0]       unused_out [4][6];
+
+  // Staging lines A0..2, B0..2, C0..2, D0..3, each loaded through its own clock gate
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic slot_clk;
+
+    bnr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (line_valid & (line_dest == 5'(s))),
+      .test_enable (scan_en),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      staging[s] <= line_data;
+    end
+  end
+
+  // Cr lines E0..2, half width
+  for (genvar s = 0; s < CHROMA_SLOTS; s++) begin : g_chroma_slot
+    logic slot_clk;
+
+    bnr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (line_valid & (line_dest == 5'(SLOTS + s))),
+      .test_enable (scan_en),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      chroma_staging[s] <= line_data[63:0];
+    end
+  end
+
+  // Gather the six lines of the edge window for the beat's four columns
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      case (beat_p_source)
+        P_LUMA: window[j] = above_luma[j];
+        P_INNER: window[j] = word_of(staging[3+j], beat_column);
+        P_CHROMA: window[j] = above_chroma[j];
+        default: window[j] = '0;
+      endcase
+      case (beat_q_source)
+        Q_TOP: window[3+j] = word_of(staging[j], beat_column);
+        Q_INNER: window[3+j] = word_of(staging[6+j], beat_column);
+        Q_CR: window[3+j] = (beat_column[0] ? chroma_staging[j][63:32] : chroma_staging[j][31:0]);
+        default: window[3+j] = (j == 0) ? word_of(staging[4'd9 + 4'(beat_d_slot)], beat_column) : '0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_valid <= 1'b0;
+      filter_valid <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      window_valid <= beat_valid;
+      filter_valid <= window_valid;
+      out_valid <= filter_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 6; j++) begin
+      window_q[j] <= window[j];
+    end
+    window_filter <= beat_valid & beat_filter;
+    window_position <= beat_position;
+    window_index <= beat_index;
+    window_flags <= {beat_last, beat_user};
+    filter_flags <= window_flags;
+    {out_last, out_user} <= filter_flags;
+  end
+
+  assign thresholds = thresholds_inner[window_index];
+
+  // Filter the four columns and keep the sample of the beat's line
+  for (genvar i = 0; i < 4; i++) begin : g_column
+    bnr_edge_filter u_edge (
+      .clk          (clk),
+      .enable       (window_filter),
+      .alpha        (thresholds[7:0]),
+      .beta         (thresholds[15:8]),
+      .tc           (thresholds[23:16]),
+      .alpha_strong (thresholds[30:24]),
+      .position     (window_position),
+      .p2           (window_q[0][8*i +: 8]),
+      .p1           (window_q[1][8*i +: 8]),
+      .p0           (window_q[2][8*i +: 8]),
+      .q0           (window_q[3][8*i +: 8]),
+      .q1           (window_q[4][8*i +: 8]),
+      .q2           (window_q[5][8*i +: 8]),
+      .p2_out       (unused_out[i][0]),
+      .p1_out       (unused_out[i][1]),
+      .p0_out       (unused_out[i][2]),
+      .q0_out       (unused_out[i][3]),
+      .q1_out       (unused_out[i][4]),
+      .q2_out       (unused_out[i][5]),
+      .selected     (column_out[i])
+    );
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      out_data[8*i +: 8] = column_out[i];
+    end
+  end
+
+endmodule

@@ -1,0 +1,356 @@
+// Line buffers
+
+module bnr_linebuf (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              scan_en,
+
+  input  logic [8:0]        width_mb,
+  input  logic [8:0]        height_mb,
+
+  // Bottom lines from the vertical filter
+  input  logic              line_valid,
+  input  logic [4:0]        line_dest,
+  input  logic [127:0]      line_data,
+
+  // Handshakes with the sequencer
+  input  logic              luma_consumed,
+  input  logic              chroma_consumed,
+  input  logic              luma_claim,
+  input  logic              chroma_claim,
+  output logic              luma_bottom_ok,
+  output logic              chroma_bottom_ok,
+  output logic              luma_epoch,
+  output logic              chroma_epoch,
+
+  // Held lines for the horizontal filter
+  input  logic              above_half,
+  input  logic [1:0]        above_beat,
+  input  logic              above_cr,
+  output logic [2:0][31:0]  above_luma,
+  output logic [2:0][31:0]  above_chroma,
+
+  // Memories u_lbuf_y0..2 then u_lbuf_c0..2
+  output logic [5:0]        lbuf_ce,
+  output logic [5:0]        lbuf_we,
+  output logic [5:0][7:0]   lbuf_addr,
+  output logic [5:0][255:0] lbuf_wdata,
+  input  logic [5:0][255:0] lbuf_rdata
+);
+
+  localparam int READ_STAGES = 4;
+
+  function automatic logic [31:0] word_of(input logic [255:0] line, input logic [2:0] index);
+    logic [31:0] word;
+    word = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (index == 3'(k)) begin
+        word = line[32*k +: 32];
+      end
+    end
+    return word;
+  endfunction
+
+  typedef enum logic [1:0] {
+    WAIT_MB,
+    TAKE_BOTTOM,
+    READ_PAIR
+  } side_state_t;
+
+  logic [2:0][255:0] luma_pair;
+  logic [2:0][255:0] chroma_pair;
+  logic [2:0][127:0] chroma_bottom;
+
+  side_state_t luma_state;
+  side_state_t chroma_state;
+  logic [8:0]  luma_column;
+  logic [8:0]  luma_row;
+  logic [8:0]  chroma_column;
+  logic [8:0]  chroma_row;
+  logic [1:0]  luma_credit;
+  logic [1:0]  chroma_credit;
+  logic        luma_claimed;
+  logic        chroma_claimed;
+  logic [1:0]  luma_lines;
+  logic [2:0]  chroma_lines;
+
+  logic        luma_flush;
+  logic        chroma_flush;
+  logic        luma_pair_end;
+  logic        chroma_pair_end;
+  logic        luma_row_end;
+  logic        chroma_row_end;
+  logic        luma_take;
+  logic        chroma_take;
+  logic        luma_done;
+  logic        chroma_done;
+  logic        luma_write;
+  logic        chroma_write;
+  logic        chroma_copy;
+  logic        luma_read;
+  logic        chroma_read;
+  logic [READ_STAGES-1:0] luma_return;
+  logic [READ_STAGES-1:0] chroma_return;
+  logic [7:0]  luma_read_pair;
+  logic [7:0]  chroma_read_pair;
+  logic [1:0]  luma_line_index;
+  logic [1:0]  chroma_line_index;
+  logic        luma_line_write;
+  logic        chroma_line_write;
+  logic        chroma_line_cr;
+  logic        chroma_write_odd;
+
+  // Position of each side in the MB order, flush row included
+  assign luma_flush = (luma_row == height_mb);
+  assign chroma_flush = (chroma_row == height_mb);
+  assign luma_row_end = (luma_column == width_mb - 9'd1);
+  assign chroma_row_end = (chroma_column == width_mb - 9'd1);
+  assign luma_pair_end = luma_column[0] | luma_row_end;
+  assign chroma_pair_end = chroma_column[0] | chroma_row_end;
+
+  // Decode bottom-line writes
+  assign luma_line_write = line_valid & (line_dest[4:2] == 3'b100);
+  assign chroma_line_write = line_valid & line_dest[4] & (line_dest[3] | line_dest[2]);
+  assign luma_line_index = line_dest[1:0];
+  assign chroma_line_index = line_dest[1:0];
+  assign chroma_line_cr = line_dest[3];
+
+  // Luma side: wait for the held lines to be used, take the new bottom lines, then write and read the pair
+  assign luma_take = (luma_state == WAIT_MB) & (luma_credit != 2'd0);
+  assign luma_done = luma_take & luma_flush
+                   | (luma_state == TAKE_BOTTOM) & (luma_lines == 2'd3);
+  assign luma_write = luma_done & luma_pair_end & ~luma_flush;
+  assign luma_read = luma_done & luma_pair_end;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      luma_state <= WAIT_MB;
+      luma_column <= '0;
+      luma_row <= '0;
+      luma_claimed <= 1'b0;
+      luma_lines <= '0;
+      luma_epoch <= 1'b0;
+      luma_return <= '0;
+    end else begin
+      luma_return <= {luma_return[READ_STAGES-2:0], luma_read};
+      if (luma_return[READ_STAGES-1]) begin
+        luma_epoch <= ~luma_epoch;
+      end
+      case (luma_state)
+        WAIT_MB: begin
+          if (luma_take & ~luma_flush) begin
+            luma_state <= TAKE_BOTTOM;
+          end
+        end
+        TAKE_BOTTOM: begin
+          if (luma_claim) begin
+            luma_claimed <= 1'b1;
+          end
+          if (luma_line_write) begin
+            luma_lines <= luma_lines + 2'd1;
+          end
+        end
+        default: begin
+          if (luma_return[READ_STAGES-1]) begin
+            luma_state <= WAIT_MB;
+          end
+        end
+      endcase
+      if (luma_done) begin
+        if (luma_read) begin
+          luma_state <= READ_PAIR;
+        end else begin
+          luma_state <= WAIT_MB;
+        end
+        luma_claimed <= 1'b0;
+        luma_lines <= '0;
+        if (luma_row_end) begin
+          luma_column <= '0;
+          luma_row <= luma_flush ? 9'd0 : luma_row + 9'd1;
+        end else begin
+          luma_column <= luma_column + 9'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      luma_credit <= '0;
+    end else begin
+      luma_credit <= luma_credit + 2'(luma_consumed) - 2'(luma_take);
+    end
+  end
+
+  assign luma_bottom_ok = (luma_state == TAKE_BOTTOM) & ~luma_claimed;
+
+  // Chroma side: the bottom lines wait in their own register until the held lines are used
+  assign chroma_take = (chroma_state == WAIT_MB) & (chroma_credit != 2'd0)
+                     & (chroma_flush | (chroma_lines == 3'd6));
+  assign chroma_done = chroma_take;
+  assign chroma_write = chroma_take & chroma_pair_end & ~chroma_flush;
+  assign chroma_copy = chroma_take & ~chroma_pair_end & ~chroma_flush;
+  assign chroma_read = chroma_take & chroma_pair_end;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chroma_state <= WAIT_MB;
+      chroma_column <= '0;
+      chroma_row <= '0;
+      chroma_claimed <= 1'b0;
+      chroma_lines <= '0;
+      chroma_epoch <= 1'b0;
+      chroma_return <= '0;
+    end else begin
+      chroma_return <= {chroma_return[READ_STAGES-2:0], chroma_read};
+      if (chroma_return[READ_STAGES-1]) begin
+        chroma_epoch <= ~chroma_epoch;
+        chroma_state <= WAIT_MB;
+      end
+      if (chroma_claim) begin
+        chroma_claimed <= 1'b1;
+      end
+      if (chroma_line_write) begin
+        chroma_lines <= chroma_lines + 3'd1;
+      end
+      if (chroma_done) begin
+        if (chroma_read) begin
+          chroma_state <= READ_PAIR;
+        end
+        if (~chroma_flush) begin
+          chroma_claimed <= 1'b0;
+          chroma_lines <= '0;
+        end
+        if (chroma_row_end) begin
+          chroma_column <= '0;
+          chroma_row <= chroma_flush ? 9'd0 : chroma_row + 9'd1;
+        end else begin
+          chroma_column <= chroma_column + 9'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chroma_credit <= '0;
+    end else begin
+      chroma_credit <= chroma_credit + 2'(chroma_consumed) - 2'(chroma_take);
+    end
+  end
+
+  assign chroma_bottom_ok = ~chroma_claimed;
+
+  // Pair registers: loaded by the read, then refilled half by half with new bottom lines, through clock gates
+  for (genvar j = 0; j < 3; j++) begin : g_line
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic luma_clk;
+      logic chroma_clk;
+      logic bottom_clk;
+
+      bnr_clock_gate u_luma_gate (
+        .clk         (clk),
+        .enable      (luma_return[READ_STAGES-1] | luma_line_write & (luma_line_index == 2'(j)) & (luma_column[0] == 1'(h))),
+        .test_enable (scan_en),
+        .gclk        (luma_clk)
+      );
+
+      always_ff @(posedge luma_clk) begin
+        luma_pair[j][128*h +: 128] <= luma_return[READ_STAGES-1] ? lbuf_rdata[j][128*h +: 128] : line_data;
+      end
+
+      bnr_clock_gate u_chroma_gate (
+        .clk         (clk),
+        .enable      (chroma_return[READ_STAGES-1] | chroma_copy & (h == 0)),
+        .test_enable (scan_en),
+        .gclk        (chroma_clk)
+      );
+
+      always_ff @(posedge chroma_clk) begin
+        chroma_pair[j][128*h +: 128] <= chroma_return[READ_STAGES-1] ? lbuf_rdata[3+j][128*h +: 128] : chroma_bottom[j];
+      end
+
+      // Cb in the low half, Cr in the high half
+      bnr_clock_gate u_bottom_gate (
+        .clk         (clk),
+        .enable      (chroma_line_write & (chroma_line_index == 2'(j)) & (chroma_line_cr == 1'(h))),
+        .test_enable (scan_en),
+        .gclk        (bottom_clk)
+      );
+
+      always_ff @(posedge bottom_clk) begin
+        chroma_bottom[j][64*h +: 64] <= line_data[63:0];
+      end
+    end
+  end
+
+  // Memory requests from flip-flops
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 3; j++) begin
+      if (rst) begin
+        lbuf_ce[j] <= 1'b0;
+        lbuf_we[j] <= 1'b0;
+        lbuf_ce[3+j] <= 1'b0;
+        lbuf_we[3+j] <= 1'b0;
+      end else begin
+        lbuf_ce[j] <= luma_write | luma_return[0];
+        lbuf_we[j] <= luma_write;
+        lbuf_ce[3+j] <= chroma_write | chroma_return[0];
+        lbuf_we[3+j] <= chroma_write;
+      end
+    end
+  end
+
+  // Drive the write data straight from the pair registers, which hold still while the request is on its way
+  always_ff @(posedge clk) begin
+    if (chroma_write) begin
+      chroma_write_odd <= chroma_column[0];
+    end
+  end
+
+  for (genvar j = 0; j < 3; j++) begin : g_request
+    always_ff @(posedge clk) begin
+      if (luma_write | luma_return[0]) begin
+        lbuf_addr[j] <= luma_column[8:1];
+      end
+      if (chroma_write | chroma_return[0]) begin
+        lbuf_addr[3+j] <= chroma_column[8:1];
+      end
+    end
+
+    assign lbuf_wdata[j] = luma_pair[j];
+    assign lbuf_wdata[3+j] = {chroma_bottom[j], chroma_write_odd ? chroma_pair[j][127:0] : chroma_bottom[j]};
+
+    // Select the held lines of the beat on its way to the horizontal filter
+    assign above_luma[j] = word_of(luma_pair[j], {above_half, above_beat});
+    assign above_chroma[j] = word_of(chroma_pair[j], {above_half, above_cr, above_beat[0]});
+  end
+
+  // Remember which pair each side read last
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      luma_read_pair <= '0;
+      chroma_read_pair <= '0;
+    end else begin
+      if (luma_return[0]) begin
+        luma_read_pair <= luma_column[8:1];
+      end
+      if (chroma_return[0]) begin
+        chroma_read_pair <= chroma_column[8:1];
+      end
+    end
+  end
+
+  // Check that a pair below row 0 is read before it is written
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      luma_read_before_write: assert (!(luma_write & (luma_row != 9'd0) & (luma_read_pair != luma_column[8:1])));
+      chroma_read_before_write: assert (!(chroma_write & (chroma_row != 9'd0) & (chroma_read_pair != chroma_column[8:1])));
+      luma_lines_owned: assert (!(luma_line_write & (luma_state != TAKE_BOTTOM)));
+      chroma_lines_count: assert (!(chroma_line_write & (chroma_lines == 3'd6)));
+      luma_credit_range: assert (!(luma_consumed & (luma_credit == 2'd3)));
+      chroma_credit_range: assert (!(chroma_consumed & (chroma_credit == 2'd3)));
+    end
+  end
+
+endmodule

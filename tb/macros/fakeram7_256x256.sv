@@ -1,0 +1,97 @@
+// Behavioural model of fakeram7_256x256
+
+module fakeram7_256x256 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  localparam int WORDS = 256;
+  localparam int BITS = 256;
+
+  logic [BITS-1:0] mem [0:WORDS-1];
+  logic [BITS-1:0] word;
+  logic            stuck_on;
+  int              stuck_bit;
+  logic            stuck_value;
+  string           plusarg;
+  string           own_name;
+  string           instance_text;
+  string           bit_text;
+  string           value_text;
+  string           next_char;
+  string           digits;
+  logic            name_continues;
+  int              first_colon;
+  int              second_colon;
+
+  // Plant a stuck read bit when +stuck=<instance>:<bit>:<value> names this macro
+  initial begin
+    stuck_on = 1'b0;
+    stuck_bit = 0;
+    stuck_value = 1'b0;
+    own_name = $sformatf("%m");
+    digits = "0123456789";
+    if ($value$plusargs("stuck=%s", plusarg)) begin
+      first_colon = -1;
+      second_colon = -1;
+      for (int i = 0; i < plusarg.len(); i++) begin
+        if (plusarg.substr(i, i) == ":") begin
+          first_colon = second_colon;
+          second_colon = i;
+        end
+      end
+      if (first_colon > 0) begin
+        instance_text = plusarg.substr(0, first_colon - 1);
+        bit_text = plusarg.substr(first_colon + 1, second_colon - 1);
+        value_text = plusarg.substr(second_colon + 1, plusarg.len() - 1);
+        for (int i = 0; i + instance_text.len() <= own_name.len(); i++) begin
+          if (own_name.substr(i, i + instance_text.len() - 1) == instance_text) begin
+            next_char = ".";
+            if (i + instance_text.len() < own_name.len()) begin
+              next_char = own_name.substr(i + instance_text.len(), i + instance_text.len());
+            end
+            name_continues = 1'b0;
+            for (int j = 0; j < 10; j++) begin
+              if (next_char == digits.substr(j, j)) begin
+                name_continues = 1'b1;
+              end
+            end
+            if (!name_continues) begin
+              stuck_on = 1'b1;
+            end
+          end
+        end
+        stuck_bit = bit_text.atoi();
+        stuck_value = (value_text.atoi() != 0);
+        if (stuck_on) begin
+          $display("%s: read bit %0d stuck at %0d", own_name, stuck_bit, stuck_value);
+        end
+      end else begin
+        $display("%s: cannot parse +stuck=%s", own_name, plusarg);
+      end
+    end
+  end
+
+  // Read or write one word, corrupt everything on an unknown control
+  always @(posedge clk) begin
+    if ($isunknown(ce_in) || (ce_in && ($isunknown(we_in) || $isunknown(addr_in)))) begin
+      for (int i = 0; i < WORDS; i++) begin
+        mem[i] <= 'x;
+      end
+      rd_out <= 'x;
+    end else if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end else if (ce_in) begin
+      word = mem[addr_in];
+      if (stuck_on) begin
+        word[stuck_bit] = stuck_value;
+      end
+      rd_out <= word;
+    end
+  end
+
+endmodule

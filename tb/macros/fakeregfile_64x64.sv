@@ -1,0 +1,106 @@
+// Behavioural model of fakeregfile_64x64
+
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  localparam int WORDS = 64;
+  localparam int BITS = 64;
+
+  logic [BITS-1:0] mem [0:WORDS-1];
+  logic [BITS-1:0] word;
+  logic            stuck_on;
+  int              stuck_bit;
+  logic            stuck_value;
+  string           plusarg;
+  string           own_name;
+  string           instance_text;
+  string           bit_text;
+  string           value_text;
+  string           next_char;
+  string           digits;
+  logic            name_continues;
+  int              first_colon;
+  int              second_colon;
+
+  // Plant a stuck read bit when +stuck=<instance>:<bit>:<value> names this macro
+  initial begin
+    stuck_on = 1'b0;
+    stuck_bit = 0;
+    stuck_value = 1'b0;
+    own_name = $sformatf("%m");
+    digits = "0123456789";
+    if ($value$plusargs("stuck=%s", plusarg)) begin
+      first_colon = -1;
+      second_colon = -1;
+      for (int i = 0; i < plusarg.len(); i++) begin
+        if (plusarg.substr(i, i) == ":") begin
+          first_colon = second_colon;
+          second_colon = i;
+        end
+      end
+      if (first_colon > 0) begin
+        instance_text = plusarg.substr(0, first_colon - 1);
+        bit_text = plusarg.substr(first_colon + 1, second_colon - 1);
+        value_text = plusarg.substr(second_colon + 1, plusarg.len() - 1);
+        for (int i = 0; i + instance_text.len() <= own_name.len(); i++) begin
+          if (own_name.substr(i, i + instance_text.len() - 1) == instance_text) begin
+            next_char = ".";
+            if (i + instance_text.len() < own_name.len()) begin
+              next_char = own_name.substr(i + instance_text.len(), i + instance_text.len());
+            end
+            name_continues = 1'b0;
+            for (int j = 0; j < 10; j++) begin
+              if (next_char == digits.substr(j, j)) begin
+                name_continues = 1'b1;
+              end
+            end
+            if (!name_continues) begin
+              stuck_on = 1'b1;
+            end
+          end
+        end
+        stuck_bit = bit_text.atoi();
+        stuck_value = (value_text.atoi() != 0);
+        if (stuck_on) begin
+          $display("%s: read bit %0d stuck at %0d", own_name, stuck_bit, stuck_value);
+        end
+      end else begin
+        $display("%s: cannot parse +stuck=%s", own_name, plusarg);
+      end
+    end
+  end
+
+  // Write the masked bits, corrupt everything on an unknown control
+  always @(posedge wclk) begin
+    if ($isunknown(wen_in) || (wen_in && $isunknown(waddr_in))) begin
+      for (int i = 0; i < WORDS; i++) begin
+        mem[i] <= 'x;
+      end
+    end else if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Read the word as it was before this edge's write
+  always @(posedge rclk) begin
+    if ($isunknown(ren_in) || (ren_in && $isunknown(raddr_in))) begin
+      rdata_out <= 'x;
+    end else if (ren_in) begin
+      word = mem[raddr_in];
+      if (stuck_on) begin
+        word[stuck_bit] = stuck_value;
+      end
+      rdata_out <= word;
+    end
+  end
+
+endmodule
