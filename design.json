@@ -64,9 +64,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload +case=workload"
+      "+test=workload +case=workload",
+      "+test=stress +seed=3",
+      "+test=wide",
+      "+test=small",
+      "+test=regs",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both +seed=7",
+      "+test=bist",
+      "+test=bist_fault +stuck=u_hist_bank2:17:1",
+      "+test=bist_fault +stuck=u_lbuf_c1:200:0",
+      "+test=hist"
     ]
   },
   "spec": "doc/interface.rst",

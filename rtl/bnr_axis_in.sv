@@ -59,6 +59,7 @@ module bnr_axis_in
   logic [24:0] owed;
   logic        release_seen;
   logic        taken_seen;
+  logic        mb_accepted;
 
   logic        size_valid;
   logic        tiny_picture;
@@ -96,7 +97,7 @@ module bnr_axis_in
 
   // Report the picture's first beat in the cycle it is accepted
   assign pic_start = accept & picture_start;
-  assign in_flight = (owed != 25'd0);
+  assign in_flight = (owed != 25'd0) | mb_accepted;
 
   // Settings of the picture
   assign size_valid = (width_mb != 9'd0) & (height_mb != 9'd0);
@@ -174,16 +175,18 @@ module bnr_axis_in
     end
   end
 
-  // Output beats owed for the MBs accepted so far
+  // Count the output beats owed for the MBs accepted so far, a cycle late to keep the input ports off the adder
   always_ff @(posedge clk) begin
     if (rst) begin
       release_seen <= 1'b0;
       taken_seen <= 1'b0;
+      mb_accepted <= 1'b0;
       owed <= '0;
     end else begin
       release_seen <= slot_release;
       taken_seen <= beat_taken;
-      owed <= owed + ((accept & mb_first) ? 25'(MB_BEATS) : 25'd0) - 25'(taken_seen);
+      mb_accepted <= accept & mb_first;
+      owed <= owed + (mb_accepted ? 25'(MB_BEATS) : 25'd0) - 25'(taken_seen);
     end
   end
 

@@ -22,7 +22,7 @@ module bnr_axis_out (
   localparam int DEPTH = 8;
   localparam int POINTER_BITS = 3;
 
-  logic [33:0]             entry [DEPTH];
+  logic [DEPTH-1:0][33:0]  entry;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   count;

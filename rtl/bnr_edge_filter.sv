@@ -1,6 +1,8 @@
 // Deblocking edge filter
 
-module bnr_edge_filter (
+module bnr_edge_filter #(
+  parameter bit SELECTED_ONLY = 1'b0
+) (
   input  logic       clk,
 
   input  logic       enable,
@@ -31,39 +33,30 @@ module bnr_edge_filter (
     return difference[8] ? 8'(~difference[7:0] + 8'd1) : difference[7:0];
   endfunction
 
-  logic [7:0]        d0;
-  logic [7:0]        dp;
-  logic [7:0]        dq;
-  logic [7:0]        ap;
-  logic [7:0]        aq;
-  logic              filter_line;
-  logic              strong_line;
+  function automatic logic [7:0] clipped(input logic signed [9:0] value);
+    return value[9] ? 8'd0 : (value[8] ? 8'd255 : value[7:0]);
+  endfunction
+
+  logic [7:0]         d0;
+  logic [7:0]         dp;
+  logic [7:0]         dq;
+  logic [7:0]         ap;
+  logic [7:0]         aq;
+  logic               filter_line;
+  logic               strong_line;
   logic signed [11:0] weak_sum;
+  logic signed [9:0]  weak_step;
+  logic [9:0]         outer_p;
+  logic [9:0]         outer_q;
+  logic [9:0]         middle;
+  logic [9:0]         tail_p;
+  logic [9:0]         tail_q;
 
-  logic [7:0]        p2_s;
-  logic [7:0]        p1_s;
-  logic [7:0]        p0_s;
-  logic [7:0]        q0_s;
-  logic [7:0]        q1_s;
-  logic [7:0]        q2_s;
-  logic              filter_s;
-  logic              strong_s;
-  logic signed [8:0] delta_s;
-  logic [7:0]        tc_s;
-  logic [2:0]        position_s;
-
-  logic [10:0]       sum_p2;
-  logic [10:0]       sum_p1;
-  logic [10:0]       sum_zero;
-  logic [10:0]       sum_q1;
-  logic [10:0]       sum_q2;
-  logic signed [9:0] tc_signed;
-  logic signed [9:0] delta;
-  logic signed [9:0] p0_weak;
-  logic signed [9:0] q0_weak;
-  logic [7:0]        p0_clipped;
-  logic [7:0]        q0_clipped;
-  logic [7:0]        result [6];
+  logic               filter_s;
+  logic               strong_s;
+  logic signed [9:0]  tc_s;
+  logic signed [9:0]  step_s;
+  logic signed [9:0]  step;
 
   // Decide on the edge line
   assign d0 = distance(p0, q0);
@@ -74,77 +67,162 @@ module bnr_edge_filter (
   assign filter_line = enable & (d0 < alpha) & (dp < beta) & (dq < beta);
   assign strong_line = (ap < beta) & (aq < beta) & ({1'b0, d0} < {2'b00, alpha_strong});
 
-  // Form the weak filter step before its clip
+  // Weak filter step before its clip to tc
   assign weak_sum = 12'(signed'({4'd0, q0}) - signed'({4'd0, p0})) * 12'sd4
                   + 12'(signed'({4'd0, p1}) - signed'({4'd0, q1})) + 12'sd4;
+  assign weak_step = 10'(weak_sum >>> 3);
+
+  // Partial sums shared by the strong filter outputs
+  assign outer_p = 10'(p2) + 10'(p1) + 10'(p0) + 10'(q0);
+  assign outer_q = 10'(p0) + 10'(q0) + 10'(q1) + 10'(q2);
+  assign middle = 10'(p1) + 10'(p0) + 10'(q0) + 10'(q1);
+  assign tail_p = 10'(3 * p2) + 10'(p1);
+  assign tail_q = 10'(3 * q2) + 10'(q1);
 
   always_ff @(posedge clk) begin
-    p2_s <= p2;
-    p1_s <= p1;
-    p0_s <= p0;
-    q0_s <= q0;
-    q1_s <= q1;
-    q2_s <= q2;
     filter_s <= filter_line;
     strong_s <= filter_line & strong_line;
-    delta_s <= 9'(weak_sum >>> 3);
-    tc_s <= tc;
-    position_s <= position;
+    tc_s <= signed'({2'd0, tc});
   end
 
-  // Strong filter sums, p0 and q0 share one
-  assign sum_p2 = 11'(4 * p2_s) + 11'(2 * p1_s) + 11'(p0_s) + 11'(q0_s) + 11'd4;
-  assign sum_p1 = 11'(p2_s) + 11'(2 * p1_s) + 11'(2 * p0_s) + 11'(2 * q0_s) + 11'(q1_s) + 11'd4;
-  assign sum_zero = 11'(p2_s) + 11'(p1_s) + 11'(2 * p0_s) + 11'(2 * q0_s) + 11'(q1_s) + 11'(q2_s) + 11'd4;
-  assign sum_q1 = 11'(q2_s) + 11'(2 * q1_s) + 11'(2 * q0_s) + 11'(2 * p0_s) + 11'(p1_s) + 11'd4;
-  assign sum_q2 = 11'(4 * q2_s) + 11'(2 * q1_s) + 11'(q0_s) + 11'(p0_s) + 11'd4;
-
-  // Clip the weak step to tc and the results to the sample range
-  assign tc_signed = signed'({2'd0, tc_s});
+  // Clip the weak step to tc
   always_comb begin
-    if (10'(delta_s) > tc_signed) begin
-      delta = tc_signed;
-    end else if (10'(delta_s) < -tc_signed) begin
-      delta = -tc_signed;
+    if (step_s > tc_s) begin
+      step = tc_s;
+    end else if (step_s < -tc_s) begin
+      step = -tc_s;
     end else begin
-      delta = 10'(delta_s);
+      step = step_s;
     end
   end
 
-  assign p0_weak = signed'({2'd0, p0_s}) + delta;
-  assign q0_weak = signed'({2'd0, q0_s}) - delta;
-  assign p0_clipped = p0_weak[9] ? 8'd0 : (p0_weak[8] ? 8'd255 : p0_weak[7:0]);
-  assign q0_clipped = q0_weak[9] ? 8'd0 : (q0_weak[8] ? 8'd255 : q0_weak[7:0]);
+  if (SELECTED_ONLY) begin : g_selected
+    logic [7:0]  unchanged;
+    logic [9:0]  first_term;
+    logic [9:0]  second_term;
+    logic [7:0]  unchanged_s;
+    logic [9:0]  first_term_s;
+    logic [9:0]  second_term_s;
+    logic        weak_s;
+    logic [10:0] strong_sum;
 
-  // Choose strong, weak or unchanged samples
-  always_comb begin
-    result[0] = p2_s;
-    result[1] = p1_s;
-    result[2] = p0_s;
-    result[3] = q0_s;
-    result[4] = q1_s;
-    result[5] = q2_s;
-    if (strong_s) begin
-      result[0] = sum_p2[10:3];
-      result[1] = sum_p1[10:3];
-      result[2] = sum_zero[10:3];
-      result[3] = sum_zero[10:3];
-      result[4] = sum_q1[10:3];
-      result[5] = sum_q2[10:3];
-    end else if (filter_s) begin
-      result[2] = p0_clipped;
-      result[3] = q0_clipped;
+    // Keep only the sample asked for and the two partial sums of its strong value
+    always_comb begin
+      case (position)
+        3'd0: begin
+          unchanged = p2;
+          first_term = outer_p;
+          second_term = tail_p;
+        end
+        3'd1: begin
+          unchanged = p1;
+          first_term = outer_p;
+          second_term = middle;
+        end
+        3'd2: begin
+          unchanged = p0;
+          first_term = outer_p;
+          second_term = outer_q;
+        end
+        3'd3: begin
+          unchanged = q0;
+          first_term = outer_p;
+          second_term = outer_q;
+        end
+        3'd4: begin
+          unchanged = q1;
+          first_term = outer_q;
+          second_term = middle;
+        end
+        default: begin
+          unchanged = q2;
+          first_term = outer_q;
+          second_term = tail_q;
+        end
+      endcase
     end
-  end
 
-  always_ff @(posedge clk) begin
-    p2_out <= result[0];
-    p1_out <= result[1];
-    p0_out <= result[2];
-    q0_out <= result[3];
-    q1_out <= result[4];
-    q2_out <= result[5];
-    selected <= result[position_s];
+    // A q0 step goes the other way, and the clip to tc is symmetric
+    always_ff @(posedge clk) begin
+      unchanged_s <= unchanged;
+      first_term_s <= first_term;
+      second_term_s <= second_term;
+      weak_s <= (position == 3'd2) | (position == 3'd3);
+      step_s <= (position == 3'd3) ? -weak_step : weak_step;
+    end
+
+    assign strong_sum = 11'(first_term_s) + 11'(second_term_s) + 11'd4;
+
+    always_ff @(posedge clk) begin
+      if (strong_s) begin
+        selected <= strong_sum[10:3];
+      end else if (filter_s & weak_s) begin
+        selected <= clipped(signed'({2'd0, unchanged_s}) + step);
+      end else begin
+        selected <= unchanged_s;
+      end
+    end
+
+    assign p2_out = '0;
+    assign p1_out = '0;
+    assign p0_out = '0;
+    assign q0_out = '0;
+    assign q1_out = '0;
+    assign q2_out = '0;
+  end else begin : g_full
+    logic [7:0]  sample_s [6];
+    logic [9:0]  outer_p_s;
+    logic [9:0]  outer_q_s;
+    logic [9:0]  middle_s;
+    logic [9:0]  tail_p_s;
+    logic [9:0]  tail_q_s;
+    logic [10:0] sum_p2;
+    logic [10:0] sum_p1;
+    logic [10:0] sum_zero;
+    logic [10:0] sum_q1;
+    logic [10:0] sum_q2;
+
+    always_ff @(posedge clk) begin
+      sample_s[0] <= p2;
+      sample_s[1] <= p1;
+      sample_s[2] <= p0;
+      sample_s[3] <= q0;
+      sample_s[4] <= q1;
+      sample_s[5] <= q2;
+      outer_p_s <= outer_p;
+      outer_q_s <= outer_q;
+      middle_s <= middle;
+      tail_p_s <= tail_p;
+      tail_q_s <= tail_q;
+      step_s <= weak_step;
+    end
+
+    assign sum_p2 = 11'(outer_p_s) + 11'(tail_p_s) + 11'd4;
+    assign sum_p1 = 11'(outer_p_s) + 11'(middle_s) + 11'd4;
+    assign sum_zero = 11'(outer_p_s) + 11'(outer_q_s) + 11'd4;
+    assign sum_q1 = 11'(outer_q_s) + 11'(middle_s) + 11'd4;
+    assign sum_q2 = 11'(outer_q_s) + 11'(tail_q_s) + 11'd4;
+
+    // Choose strong, weak or unchanged samples
+    always_ff @(posedge clk) begin
+      if (strong_s) begin
+        p2_out <= sum_p2[10:3];
+        p1_out <= sum_p1[10:3];
+        p0_out <= sum_zero[10:3];
+        q0_out <= sum_zero[10:3];
+        q1_out <= sum_q1[10:3];
+        q2_out <= sum_q2[10:3];
+      end else begin
+        p2_out <= sample_s[0];
+        p1_out <= sample_s[1];
+        p0_out <= filter_s ? clipped(signed'({2'd0, sample_s[2]}) + step) : sample_s[2];
+        q0_out <= filter_s ? clipped(signed'({2'd0, sample_s[3]}) - step) : sample_s[3];
+        q1_out <= sample_s[4];
+        q2_out <= sample_s[5];
+      end
+    end
+
+    assign selected = '0;
   end
 
 endmodule

@@ -54,8 +54,8 @@ module bnr_filter_h (
     return word;
   endfunction
 
-  logic [127:0]     staging [SLOTS];
-  logic [63:0]      chroma_staging [CHROMA_SLOTS];
+  logic [SLOTS-1:0][127:0] staging;
+  logic [CHROMA_SLOTS-1:0][63:0] chroma_staging;
   logic [31:0]      window [6];
   logic [31:0]      window_q [6];
   logic             window_valid;
@@ -147,7 +147,9 @@ module bnr_filter_h (
 
   // Filter the four columns and keep the sample of the beat's line
   for (genvar i = 0; i < 4; i++) begin : g_column
-    bnr_edge_filter u_edge (
+    bnr_edge_filter #(
+      .SELECTED_ONLY (1'b1)
+    ) u_edge (
       .clk          (clk),
       .enable       (window_filter),
       .alpha        (thresholds[7:0]),

@@ -58,7 +58,7 @@ module bnr_filter_v (
   logic [55:0]  stage1_pass;
   logic [55:0]  stage2_pass;
 
-  logic [23:0]  kept [KEPT_LINES];
+  logic [KEPT_LINES-1:0][23:0] kept;
   logic         kept_clk;
   logic [7:0]   kept_sample [3];
   logic [7:0]   pass_sample [7];

@@ -98,7 +98,6 @@ module bnr_linebuf (
   logic        luma_line_write;
   logic        chroma_line_write;
   logic        chroma_line_cr;
-  logic        chroma_write_odd;
 
   // Position of each side in the MB order, flush row included
   assign luma_flush = (luma_row == height_mb);
@@ -189,7 +188,7 @@ module bnr_linebuf (
                      & (chroma_flush | (chroma_lines == 3'd6));
   assign chroma_done = chroma_take;
   assign chroma_write = chroma_take & chroma_pair_end & ~chroma_flush;
-  assign chroma_copy = chroma_take & ~chroma_pair_end & ~chroma_flush;
+  assign chroma_copy = chroma_take & ~chroma_column[0] & ~chroma_flush;
   assign chroma_read = chroma_take & chroma_pair_end;
 
   always_ff @(posedge clk) begin
@@ -301,13 +300,8 @@ module bnr_linebuf (
     end
   end
 
-  // Drive the write data straight from the pair registers, which hold still while the request is on its way
-  always_ff @(posedge clk) begin
-    if (chroma_write) begin
-      chroma_write_odd <= chroma_column[0];
-    end
-  end
-
+  // Drive the write data straight from the pair registers, which hold still while the request is on its way.
+  // The last MB of an odd-width row copies its bottom lines into the low half in the cycle of its request.
   for (genvar j = 0; j < 3; j++) begin : g_request
     always_ff @(posedge clk) begin
       if (luma_write | luma_return[0]) begin
@@ -319,7 +313,7 @@ module bnr_linebuf (
     end
 
     assign lbuf_wdata[j] = luma_pair[j];
-    assign lbuf_wdata[3+j] = {chroma_bottom[j], chroma_write_odd ? chroma_pair[j][127:0] : chroma_bottom[j]};
+    assign lbuf_wdata[3+j] = {chroma_bottom[j], chroma_pair[j][127:0]};
 
     // Select the held lines of the beat on its way to the horizontal filter
     assign above_luma[j] = word_of(luma_pair[j], {above_half, above_beat});

@@ -334,7 +334,8 @@ module bnr_pixel_ctrl
   end
 
   // Output MB shape
-  assign o_flush = (o_row == height_mb);
+  // Offer no flush row while PIC_SIZE is 0, as after reset
+  assign o_flush = (o_row == height_mb) & (height_mb != 9'd0);
   assign o_first_row = (o_row == 9'd0);
   assign o_luma = (o_plane == 2'd0);
   assign o_cr = (o_plane == 2'd2);

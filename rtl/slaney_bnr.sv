@@ -528,11 +528,13 @@ module slaney_bnr (
   logic [5:0][255:0] lbuf_rdata;
   logic              pixel_hold;
 
-  assign pixel_hold = init_busy | bist_mode | mbist_busy;
+  // Hold the input from the start pulse on, since init_busy rises a cycle later
+  assign pixel_hold = init_start | init_busy | bist_mode | mbist_busy;
 
   bnr_pixel u_pixel (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tvalid   (s_axis_tvalid),
     .s_axis_tuser    (s_axis_tuser),
