@@ -55,7 +55,8 @@ module bnr_axis_out (
 
   // Queue the beats that find the output register busy, one clock gate an entry
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
-    logic entry_clk;
+    logic        entry_clk;
+    logic [33:0] beat;
 
     bnr_clock_gate u_gate (
       .clk         (clk),
@@ -65,8 +66,10 @@ module bnr_axis_out (
     );
 
     always_ff @(posedge entry_clk) begin
-      entry[k] <= {beat_last, beat_user, beat_data};
+      beat <= {beat_last, beat_user, beat_data};
     end
+
+    assign entry[k] = beat;
   end
 
   always_ff @(posedge clk) begin

@@ -27,21 +27,19 @@ module bnr_edge_filter #(
   output logic [7:0] selected
 );
 
-  function automatic logic [7:0] distance(input logic [7:0] a, input logic [7:0] b);
-    logic [8:0] difference;
-    difference = {1'b0, a} - {1'b0, b};
-    return difference[8] ? 8'(~difference[7:0] + 8'd1) : difference[7:0];
+  // Test abs(a - b) < limit as two signed sums, which is shallower than forming the distance first
+  function automatic logic closer_than(input logic [7:0] a, input logic [7:0] b, input logic [7:0] limit);
+    logic [9:0] forward;
+    logic [9:0] backward;
+    forward = {2'b00, a} - {2'b00, b} - {2'b00, limit};
+    backward = {2'b00, b} - {2'b00, a} - {2'b00, limit};
+    return forward[9] & backward[9];
   endfunction
 
   function automatic logic [7:0] clipped(input logic signed [9:0] value);
     return value[9] ? 8'd0 : (value[8] ? 8'd255 : value[7:0]);
   endfunction
 
-  logic [7:0]         d0;
-  logic [7:0]         dp;
-  logic [7:0]         dq;
-  logic [7:0]         ap;
-  logic [7:0]         aq;
   logic               filter_line;
   logic               strong_line;
   logic signed [11:0] weak_sum;
@@ -52,25 +50,30 @@ module bnr_edge_filter #(
   logic [9:0]         tail_p;
   logic [9:0]         tail_q;
 
+  logic signed [9:0]  tc_signed;
+  logic               above_tc;
+  logic               below_tc;
+
   logic               filter_s;
   logic               strong_s;
   logic signed [9:0]  tc_s;
+  logic signed [9:0]  tc_negative_s;
   logic signed [9:0]  step_s;
+  logic               above_s;
+  logic               below_s;
   logic signed [9:0]  step;
 
   // Decide on the edge line
-  assign d0 = distance(p0, q0);
-  assign dp = distance(p1, p0);
-  assign dq = distance(q1, q0);
-  assign ap = distance(p2, p0);
-  assign aq = distance(q2, q0);
-  assign filter_line = enable & (d0 < alpha) & (dp < beta) & (dq < beta);
-  assign strong_line = (ap < beta) & (aq < beta) & ({1'b0, d0} < {2'b00, alpha_strong});
+  assign filter_line = enable & closer_than(p0, q0, alpha) & closer_than(p1, p0, beta) & closer_than(q1, q0, beta);
+  assign strong_line = closer_than(p2, p0, beta) & closer_than(q2, q0, beta) & closer_than(p0, q0, {1'b0, alpha_strong});
 
   // Weak filter step before its clip to tc
   assign weak_sum = 12'(signed'({4'd0, q0}) - signed'({4'd0, p0})) * 12'sd4
                   + 12'(signed'({4'd0, p1}) - signed'({4'd0, q1})) + 12'sd4;
   assign weak_step = 10'(weak_sum >>> 3);
+  assign tc_signed = signed'({2'd0, tc});
+  assign above_tc = (weak_step > tc_signed);
+  assign below_tc = (weak_step < -tc_signed);
 
   // Partial sums shared by the strong filter outputs
   assign outer_p = 10'(p2) + 10'(p1) + 10'(p0) + 10'(q0);
@@ -82,15 +85,16 @@ module bnr_edge_filter #(
   always_ff @(posedge clk) begin
     filter_s <= filter_line;
     strong_s <= filter_line & strong_line;
-    tc_s <= signed'({2'd0, tc});
+    tc_s <= tc_signed;
+    tc_negative_s <= -tc_signed;
   end
 
-  // Clip the weak step to tc
+  // Clip the weak step to tc, compared one stage earlier
   always_comb begin
-    if (step_s > tc_s) begin
+    if (above_s) begin
       step = tc_s;
-    end else if (step_s < -tc_s) begin
-      step = -tc_s;
+    end else if (below_s) begin
+      step = tc_negative_s;
     end else begin
       step = step_s;
     end
@@ -149,6 +153,8 @@ module bnr_edge_filter #(
       second_term_s <= second_term;
       weak_s <= (position == 3'd2) | (position == 3'd3);
       step_s <= (position == 3'd3) ? -weak_step : weak_step;
+      above_s <= (position == 3'd3) ? below_tc : above_tc;
+      below_s <= (position == 3'd3) ? above_tc : below_tc;
     end
 
     assign strong_sum = 11'(first_term_s) + 11'(second_term_s) + 11'd4;
@@ -195,6 +201,8 @@ module bnr_edge_filter #(
       tail_p_s <= tail_p;
       tail_q_s <= tail_q;
       step_s <= weak_step;
+      above_s <= above_tc;
+      below_s <= below_tc;
     end
 
     assign sum_p2 = 11'(outer_p_s) + 11'(tail_p_s) + 11'd4;
@@ -203,22 +211,22 @@ module bnr_edge_filter #(
     assign sum_q1 = 11'(outer_q_s) + 11'(middle_s) + 11'd4;
     assign sum_q2 = 11'(outer_q_s) + 11'(tail_q_s) + 11'd4;
 
-    // Choose strong, weak or unchanged samples
-    always_ff @(posedge clk) begin
+    // Choose strong, weak or unchanged samples, left unregistered for the caller's line register
+    always_comb begin
       if (strong_s) begin
-        p2_out <= sum_p2[10:3];
-        p1_out <= sum_p1[10:3];
-        p0_out <= sum_zero[10:3];
-        q0_out <= sum_zero[10:3];
-        q1_out <= sum_q1[10:3];
-        q2_out <= sum_q2[10:3];
+        p2_out = sum_p2[10:3];
+        p1_out = sum_p1[10:3];
+        p0_out = sum_zero[10:3];
+        q0_out = sum_zero[10:3];
+        q1_out = sum_q1[10:3];
+        q2_out = sum_q2[10:3];
       end else begin
-        p2_out <= sample_s[0];
-        p1_out <= sample_s[1];
-        p0_out <= filter_s ? clipped(signed'({2'd0, sample_s[2]}) + step) : sample_s[2];
-        q0_out <= filter_s ? clipped(signed'({2'd0, sample_s[3]}) - step) : sample_s[3];
-        q1_out <= sample_s[4];
-        q2_out <= sample_s[5];
+        p2_out = sample_s[0];
+        p1_out = sample_s[1];
+        p0_out = filter_s ? clipped(signed'({2'd0, sample_s[2]}) + step) : sample_s[2];
+        q0_out = filter_s ? clipped(signed'({2'd0, sample_s[3]}) - step) : sample_s[3];
+        q1_out = sample_s[4];
+        q2_out = sample_s[5];
       end
     end
 

@@ -54,6 +54,10 @@ module bnr_filter_h (
     return word;
   endfunction
 
+  function automatic logic [31:0] half_of(input logic [63:0] line, input logic index);
+    return index ? line[63:32] : line[31:0];
+  endfunction
+
   logic [SLOTS-1:0][127:0] staging;
   logic [CHROMA_SLOTS-1:0][63:0] chroma_staging;
   logic [31:0]      window [6];
@@ -71,7 +75,8 @@ module bnr_filter_h (
 
   // Staging lines A0..2, B0..2, C0..2, D0..3, each loaded through its own clock gate
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic slot_clk;
+    logic         slot_clk;
+    logic [127:0] line;
 
     bnr_clock_gate u_gate (
       .clk         (clk),
@@ -81,13 +86,16 @@ module bnr_filter_h (
     );
 
     always_ff @(posedge slot_clk) begin
-      staging[s] <= line_data;
+      line <= line_data;
     end
+
+    assign staging[s] = line;
   end
 
   // Cr lines E0..2, half width
   for (genvar s = 0; s < CHROMA_SLOTS; s++) begin : g_chroma_slot
-    logic slot_clk;
+    logic        slot_clk;
+    logic [63:0] line;
 
     bnr_clock_gate u_gate (
       .clk         (clk),
@@ -97,8 +105,10 @@ module bnr_filter_h (
     );
 
     always_ff @(posedge slot_clk) begin
-      chroma_staging[s] <= line_data[63:0];
+      line <= line_data[63:0];
     end
+
+    assign chroma_staging[s] = line;
   end
 
   // Gather the six lines of the edge window for the beat's four columns
@@ -113,7 +123,7 @@ module bnr_filter_h (
       case (beat_q_source)
         Q_TOP: window[3+j] = word_of(staging[j], beat_column);
         Q_INNER: window[3+j] = word_of(staging[6+j], beat_column);
-        Q_CR: window[3+j] = (beat_column[0] ? chroma_staging[j][63:32] : chroma_staging[j][31:0]);
+        Q_CR: window[3+j] = half_of(chroma_staging[j], beat_column[0]);
         default: window[3+j] = (j == 0) ? word_of(staging[4'd9 + 4'(beat_d_slot)], beat_column) : '0;
       endcase
     end

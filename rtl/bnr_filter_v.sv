@@ -39,7 +39,6 @@ module bnr_filter_v (
   logic [1:0]   index;
   logic         luma;
   logic [30:0]  inner;
-  logic [30:0]  right;
   logic [7:0]   left_sample [8];
   logic [7:0]   right_sample [8];
   logic [7:0]   next_sample [3];
@@ -47,24 +46,35 @@ module bnr_filter_v (
   logic [7:0]   edge_p1;
   logic [7:0]   edge_p0;
 
-  logic [7:0]   inner_out [6];
-  logic [7:0]   right_out [6];
-  logic [7:0]   unused_select [2];
+  logic         right_pending;
+  logic         right_index;
+  logic [7:0]   right_p [3];
+  logic [7:0]   right_q [3];
+  logic         inner_pending;
+  logic [7:0]   inner_hold [6];
+
+  logic         filter_enable;
+  logic [30:0]  filter_thresholds;
+  logic [7:0]   filter_in [6];
+  logic [7:0]   filter_out [6];
+  logic [7:0]   unused_select;
 
   logic         stage1_valid;
   logic         stage2_valid;
-  logic [8:0]   stage1_info;
-  logic [8:0]   stage2_info;
-  logic [55:0]  stage1_pass;
-  logic [55:0]  stage2_pass;
+  logic [7:0]   stage1_info;
+  logic [7:0]   stage2_info;
+  logic [79:0]  stage1_pass;
+  logic [79:0]  stage2_pass;
 
   logic [KEPT_LINES-1:0][23:0] kept;
   logic         kept_clk;
   logic [7:0]   kept_sample [3];
-  logic [7:0]   pass_sample [7];
+  logic [7:0]   pass_sample [10];
   logic [127:0] composed;
   logic         stage2_luma;
   logic         stage2_left;
+  logic         stage2_right;
+  logic [7:0]   edge_out [3];
 
   // Collect the words of one line job
   always_ff @(posedge clk) begin
@@ -101,7 +111,6 @@ module bnr_filter_v (
   assign index = tag[10:9];
   assign luma = (plane == 2'd0);
   assign inner = thresholds_inner[index];
-  assign right = thresholds_right[index[0]];
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -118,53 +127,78 @@ module bnr_filter_v (
   assign edge_p1 = luma ? right_sample[6] : left_sample[6];
   assign edge_p0 = luma ? right_sample[7] : left_sample[7];
 
-  // Filter the luma edge at x = 8
-  bnr_edge_filter u_inner (
+  // Hold the right edge for the cycle after the luma edge at x = 8, since the words may change meanwhile.
+  // An MB at the end of its row has no right edge, and its lines skip the second cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      right_pending <= 1'b0;
+      inner_pending <= 1'b0;
+    end else begin
+      right_pending <= assembled & has_right;
+      inner_pending <= assembled & luma;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    right_index <= index[0];
+    right_p[0] <= edge_p2;
+    right_p[1] <= edge_p1;
+    right_p[2] <= edge_p0;
+    for (int i = 0; i < 3; i++) begin
+      right_q[i] <= next_sample[i];
+    end
+  end
+
+  // One filter takes the edge at x = 8 of a luma line, then the edge with the right neighbour
+  always_comb begin
+    if (right_pending) begin
+      filter_enable = 1'b1;
+      filter_thresholds = thresholds_right[right_index];
+      for (int i = 0; i < 3; i++) begin
+        filter_in[i] = right_p[i];
+        filter_in[3+i] = right_q[i];
+      end
+    end else begin
+      filter_enable = assembled & luma;
+      filter_thresholds = inner;
+      for (int i = 0; i < 3; i++) begin
+        filter_in[i] = left_sample[5+i];
+        filter_in[3+i] = right_sample[i];
+      end
+    end
+  end
+
+  bnr_edge_filter u_edge (
     .clk          (clk),
-    .enable       (assembled & luma),
-    .alpha        (inner[7:0]),
-    .beta         (inner[15:8]),
-    .tc           (inner[23:16]),
-    .alpha_strong (inner[30:24]),
+    .enable       (filter_enable),
+    .alpha        (filter_thresholds[7:0]),
+    .beta         (filter_thresholds[15:8]),
+    .tc           (filter_thresholds[23:16]),
+    .alpha_strong (filter_thresholds[30:24]),
     .position     (3'd0),
-    .p2           (left_sample[5]),
-    .p1           (left_sample[6]),
-    .p0           (left_sample[7]),
-    .q0           (right_sample[0]),
-    .q1           (right_sample[1]),
-    .q2           (right_sample[2]),
-    .p2_out       (inner_out[0]),
-    .p1_out       (inner_out[1]),
-    .p0_out       (inner_out[2]),
-    .q0_out       (inner_out[3]),
-    .q1_out       (inner_out[4]),
-    .q2_out       (inner_out[5]),
-    .selected     (unused_select[0])
+    .p2           (filter_in[0]),
+    .p1           (filter_in[1]),
+    .p0           (filter_in[2]),
+    .q0           (filter_in[3]),
+    .q1           (filter_in[4]),
+    .q2           (filter_in[5]),
+    .p2_out       (filter_out[0]),
+    .p1_out       (filter_out[1]),
+    .p0_out       (filter_out[2]),
+    .q0_out       (filter_out[3]),
+    .q1_out       (filter_out[4]),
+    .q2_out       (filter_out[5]),
+    .selected     (unused_select)
   );
 
-  // Filter the edge with the right neighbour
-  bnr_edge_filter u_right (
-    .clk          (clk),
-    .enable       (assembled & has_right),
-    .alpha        (right[7:0]),
-    .beta         (right[15:8]),
-    .tc           (right[23:16]),
-    .alpha_strong (right[30:24]),
-    .position     (3'd0),
-    .p2           (edge_p2),
-    .p1           (edge_p1),
-    .p0           (edge_p0),
-    .q0           (next_sample[0]),
-    .q1           (next_sample[1]),
-    .q2           (next_sample[2]),
-    .p2_out       (right_out[0]),
-    .p1_out       (right_out[1]),
-    .p0_out       (right_out[2]),
-    .q0_out       (right_out[3]),
-    .q1_out       (right_out[4]),
-    .q2_out       (right_out[5]),
-    .selected     (unused_select[1])
-  );
+  // Keep the x = 8 result until the right edge is through
+  always_ff @(posedge clk) begin
+    if (inner_pending) begin
+      for (int i = 0; i < 6; i++) begin
+        inner_hold[i] <= filter_out[i];
+      end
+    end
+  end
 
   // Carry the unfiltered columns and the job alongside the filters
   always_ff @(posedge clk) begin
@@ -178,21 +212,25 @@ module bnr_filter_v (
   end
 
   always_ff @(posedge clk) begin
-    stage1_info <= {has_left, luma, dest, plane};
-    stage1_pass <= {right_sample[4], right_sample[3], own_left[39:0]};
+    stage1_info <= {has_right, has_left, luma, dest};
+    stage1_pass <= {edge_p0, edge_p1, edge_p2, right_sample[4], right_sample[3], own_left[39:0]};
     stage2_info <= stage1_info;
     stage2_pass <= stage1_pass;
   end
 
-  assign stage2_luma = stage2_info[7];
-  assign stage2_left = stage2_info[8];
+  assign stage2_luma = stage2_info[5];
+  assign stage2_left = stage2_info[6];
+  assign stage2_right = stage2_info[7];
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       kept_sample[i] = kept[KEPT_LINES-1][8*i +: 8];
     end
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < 10; i++) begin
       pass_sample[i] = stage2_pass[8*i +: 8];
+    end
+    for (int i = 0; i < 3; i++) begin
+      edge_out[i] = stage2_right ? filter_out[i] : pass_sample[7+i];
     end
   end
 
@@ -206,16 +244,16 @@ module bnr_filter_v (
     composed[39:32] = pass_sample[4];
     if (stage2_luma) begin
       for (int i = 0; i < 6; i++) begin
-        composed[40 + 8*i +: 8] = inner_out[i];
+        composed[40 + 8*i +: 8] = inner_hold[i];
       end
       composed[95:88] = pass_sample[5];
       composed[103:96] = pass_sample[6];
       for (int i = 0; i < 3; i++) begin
-        composed[104 + 8*i +: 8] = right_out[i];
+        composed[104 + 8*i +: 8] = edge_out[i];
       end
     end else begin
       for (int i = 0; i < 3; i++) begin
-        composed[40 + 8*i +: 8] = right_out[i];
+        composed[40 + 8*i +: 8] = edge_out[i];
       end
     end
   end
@@ -229,7 +267,7 @@ module bnr_filter_v (
   );
 
   always_ff @(posedge kept_clk) begin
-    kept[0] <= {right_out[5], right_out[4], right_out[3]};
+    kept[0] <= {filter_out[5], filter_out[4], filter_out[3]};
     for (int i = 1; i < KEPT_LINES; i++) begin
       kept[i] <= kept[i-1];
     end
@@ -243,8 +281,15 @@ module bnr_filter_v (
     end
   end
 
+  // Check that a luma line never needs the filter while the previous line's right edge holds it
   always_ff @(posedge clk) begin
-    line_dest <= stage2_info[6:2];
+    if (!rst) begin
+      filter_shared: assert (!(assembled & luma & right_pending));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    line_dest <= stage2_info[4:0];
     line_data <= composed;
   end
 

@@ -93,6 +93,8 @@ module bnr_linebuf (
   logic [READ_STAGES-1:0] chroma_return;
   logic [7:0]  luma_read_pair;
   logic [7:0]  chroma_read_pair;
+  logic        luma_write_first_row;
+  logic        chroma_write_first_row;
   logic [1:0]  luma_line_index;
   logic [1:0]  chroma_line_index;
   logic        luma_line_write;
@@ -242,45 +244,92 @@ module bnr_linebuf (
 
   // Pair registers: loaded by the read, then refilled half by half with new bottom lines, through clock gates
   for (genvar j = 0; j < 3; j++) begin : g_line
-    for (genvar h = 0; h < 2; h++) begin : g_half
-      logic luma_clk;
-      logic chroma_clk;
-      logic bottom_clk;
+    logic         luma_low_clk;
+    logic         luma_high_clk;
+    logic         chroma_low_clk;
+    logic         chroma_high_clk;
+    logic         cb_clk;
+    logic         cr_clk;
+    logic         luma_write_line;
+    logic [127:0] luma_low;
+    logic [127:0] luma_high;
+    logic [127:0] chroma_low;
+    logic [127:0] chroma_high;
+    logic [63:0]  cb_line;
+    logic [63:0]  cr_line;
 
-      bnr_clock_gate u_luma_gate (
-        .clk         (clk),
-        .enable      (luma_return[READ_STAGES-1] | luma_line_write & (luma_line_index == 2'(j)) & (luma_column[0] == 1'(h))),
-        .test_enable (scan_en),
-        .gclk        (luma_clk)
-      );
+    assign luma_write_line = luma_line_write & (luma_line_index == 2'(j));
 
-      always_ff @(posedge luma_clk) begin
-        luma_pair[j][128*h +: 128] <= luma_return[READ_STAGES-1] ? lbuf_rdata[j][128*h +: 128] : line_data;
-      end
+    bnr_clock_gate u_luma_low_gate (
+      .clk         (clk),
+      .enable      (luma_return[READ_STAGES-1] | luma_write_line & ~luma_column[0]),
+      .test_enable (scan_en),
+      .gclk        (luma_low_clk)
+    );
 
-      bnr_clock_gate u_chroma_gate (
-        .clk         (clk),
-        .enable      (chroma_return[READ_STAGES-1] | chroma_copy & (h == 0)),
-        .test_enable (scan_en),
-        .gclk        (chroma_clk)
-      );
-
-      always_ff @(posedge chroma_clk) begin
-        chroma_pair[j][128*h +: 128] <= chroma_return[READ_STAGES-1] ? lbuf_rdata[3+j][128*h +: 128] : chroma_bottom[j];
-      end
-
-      // Cb in the low half, Cr in the high half
-      bnr_clock_gate u_bottom_gate (
-        .clk         (clk),
-        .enable      (chroma_line_write & (chroma_line_index == 2'(j)) & (chroma_line_cr == 1'(h))),
-        .test_enable (scan_en),
-        .gclk        (bottom_clk)
-      );
-
-      always_ff @(posedge bottom_clk) begin
-        chroma_bottom[j][64*h +: 64] <= line_data[63:0];
-      end
+    always_ff @(posedge luma_low_clk) begin
+      luma_low <= luma_return[READ_STAGES-1] ? lbuf_rdata[j][127:0] : line_data;
     end
+
+    bnr_clock_gate u_luma_high_gate (
+      .clk         (clk),
+      .enable      (luma_return[READ_STAGES-1] | luma_write_line & luma_column[0]),
+      .test_enable (scan_en),
+      .gclk        (luma_high_clk)
+    );
+
+    always_ff @(posedge luma_high_clk) begin
+      luma_high <= luma_return[READ_STAGES-1] ? lbuf_rdata[j][255:128] : line_data;
+    end
+
+    bnr_clock_gate u_chroma_low_gate (
+      .clk         (clk),
+      .enable      (chroma_return[READ_STAGES-1] | chroma_copy),
+      .test_enable (scan_en),
+      .gclk        (chroma_low_clk)
+    );
+
+    always_ff @(posedge chroma_low_clk) begin
+      chroma_low <= chroma_return[READ_STAGES-1] ? lbuf_rdata[3+j][127:0] : chroma_bottom[j];
+    end
+
+    bnr_clock_gate u_chroma_high_gate (
+      .clk         (clk),
+      .enable      (chroma_return[READ_STAGES-1]),
+      .test_enable (scan_en),
+      .gclk        (chroma_high_clk)
+    );
+
+    always_ff @(posedge chroma_high_clk) begin
+      chroma_high <= lbuf_rdata[3+j][255:128];
+    end
+
+    // Bottom lines: Cb in the low half, Cr in the high half
+    bnr_clock_gate u_cb_gate (
+      .clk         (clk),
+      .enable      (chroma_line_write & (chroma_line_index == 2'(j)) & ~chroma_line_cr),
+      .test_enable (scan_en),
+      .gclk        (cb_clk)
+    );
+
+    always_ff @(posedge cb_clk) begin
+      cb_line <= line_data[63:0];
+    end
+
+    bnr_clock_gate u_cr_gate (
+      .clk         (clk),
+      .enable      (chroma_line_write & (chroma_line_index == 2'(j)) & chroma_line_cr),
+      .test_enable (scan_en),
+      .gclk        (cr_clk)
+    );
+
+    always_ff @(posedge cr_clk) begin
+      cr_line <= line_data[63:0];
+    end
+
+    assign luma_pair[j] = {luma_high, luma_low};
+    assign chroma_pair[j] = {chroma_high, chroma_low};
+    assign chroma_bottom[j] = {cr_line, cb_line};
   end
 
   // Memory requests from flip-flops
@@ -320,17 +369,25 @@ module bnr_linebuf (
     assign above_chroma[j] = word_of(chroma_pair[j], {above_half, above_cr, above_beat[0]});
   end
 
-  // Remember which pair each side read last
+  // Remember the pair that each side read last at its memory port
   always_ff @(posedge clk) begin
     if (rst) begin
       luma_read_pair <= '0;
       chroma_read_pair <= '0;
+      luma_write_first_row <= 1'b0;
+      chroma_write_first_row <= 1'b0;
     end else begin
-      if (luma_return[0]) begin
-        luma_read_pair <= luma_column[8:1];
+      if (lbuf_ce[0] & ~lbuf_we[0]) begin
+        luma_read_pair <= lbuf_addr[0];
       end
-      if (chroma_return[0]) begin
-        chroma_read_pair <= chroma_column[8:1];
+      if (lbuf_ce[3] & ~lbuf_we[3]) begin
+        chroma_read_pair <= lbuf_addr[3];
+      end
+      if (luma_write) begin
+        luma_write_first_row <= (luma_row == 9'd0);
+      end
+      if (chroma_write) begin
+        chroma_write_first_row <= (chroma_row == 9'd0);
       end
     end
   end
@@ -338,8 +395,8 @@ module bnr_linebuf (
   // Check that a pair below row 0 is read before it is written
   always_ff @(posedge clk) begin
     if (!rst) begin
-      luma_read_before_write: assert (!(luma_write & (luma_row != 9'd0) & (luma_read_pair != luma_column[8:1])));
-      chroma_read_before_write: assert (!(chroma_write & (chroma_row != 9'd0) & (chroma_read_pair != chroma_column[8:1])));
+      luma_read_before_write: assert (!(lbuf_ce[0] & lbuf_we[0] & ~luma_write_first_row & (luma_read_pair != lbuf_addr[0])));
+      chroma_read_before_write: assert (!(lbuf_ce[3] & lbuf_we[3] & ~chroma_write_first_row & (chroma_read_pair != lbuf_addr[3])));
       luma_lines_owned: assert (!(luma_line_write & (luma_state != TAKE_BOTTOM)));
       chroma_lines_count: assert (!(chroma_line_write & (chroma_lines == 3'd6)));
       luma_credit_range: assert (!(luma_consumed & (luma_credit == 2'd3)));

@@ -375,6 +375,8 @@ module bnr_pixel_ctrl
   // Check that the lines of the beat are in place or land in this cycle. An MB of row 0 reaches
   // its inner window after 20 beats instead of 32, so it starts only with lines 0 to 7 in place.
   assign slot_ready = slot_full | slot_fill;
+
+  // Use the held lines only once the line buffer has read this MB's pair, both sides toggle an epoch bit a pair
   assign o_epoch_ok = (o_luma ? luma_epoch : chroma_epoch) == o_epoch;
 
   always_comb begin

@@ -95,6 +95,10 @@ module pixel_tb;
   int     latency_beat;
   int     est_seen;
   int     junk_left;
+  int     reset_at;
+  int     size_late;
+  int     bank_writes;
+  int     bank_reads;
   int     framing;
   int     last_end;
   logic   in_mb;
@@ -172,6 +176,7 @@ module pixel_tb;
     if (!$value$plusargs("est_jitter=%d", est_jitter)) est_jitter = 0;
     if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
     if (!$value$plusargs("junk=%d", junk_left)) junk_left = 0;
+    if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
     if (!$value$plusargs("framing=%d", framing)) framing = 0;
     void'($urandom(seed));
     $readmemh({case_dir, "/info.hex"}, info);
@@ -184,8 +189,9 @@ module pixel_tb;
     out_count = info[1];
     mb_count = info[3];
     pictures = info[6];
-    width_mb = info[4][8:0];
-    height_mb = info[5][8:0];
+    if (!$value$plusargs("size_late=%d", size_late)) size_late = 0;
+    width_mb = (size_late > 0) ? 9'd0 : info[4][8:0];
+    height_mb = (size_late > 0) ? 9'd0 : info[5][8:0];
     alpha_scale = settings[0][7:0];
     beta_scale = settings[0][15:8];
     tc_scale = settings[0][23:16];
@@ -194,10 +200,39 @@ module pixel_tb;
              case_dir, info[4], info[5], pictures, in_count, out_count, gaps, stall);
   end
 
-  // Reset
+  // Picture size written only some time after reset, when asked
+  initial begin
+    wait (size_late > 0);
+    wait (cycle == size_late);
+    width_mb = info[4][8:0];
+    height_mb = info[5][8:0];
+  end
+
+  // Reset, and optionally once more in mid-picture, after which the case starts again from its first beat
   initial begin
     repeat (10) @(posedge clk);
     rst <= 1'b0;
+    if (reset_at > 0) begin
+      wait (cycle == reset_at);
+      rst <= 1'b1;
+      repeat (5) @(posedge clk);
+      $display("reset in mid-picture at cycle %0d after %0d input and %0d output beats", reset_at, in_index,
+               out_index);
+      in_index = 0;
+      out_index = 0;
+      est_index = 0;
+      est_seen = 0;
+    bank_writes = 0;
+    bank_reads = 0;
+      luma_mbs = 0;
+      accepted_mbs = 0;
+      output_mb = 0;
+      in_mb = 1'b0;
+      offered_pending = 1'b0;
+      last_end = 0;
+      passed = 0;
+      rst <= 1'b0;
+    end
   end
 
   // Counters shared by the drivers and monitors
@@ -273,6 +308,8 @@ module pixel_tb;
           s_axis_tvalid <= 1'b0;
         end
       end
+    end else begin
+      s_axis_tvalid <= 1'b0;
     end
   end
 
@@ -358,6 +395,10 @@ module pixel_tb;
         if (m_axis_tlast) begin
           last_end = cycle + 1;
           output_mb++;
+          if (output_mb % output_mbs_per_picture == 0) begin
+            $display("[%0d] picture %0d out, %0d beats so far, %0d failed", cycle,
+                     output_mb / output_mbs_per_picture - 1, out_index + 1, failed);
+          end
           in_mb = 1'b0;
         end else begin
           in_mb = 1'b1;
@@ -374,6 +415,16 @@ module pixel_tb;
         end
       end
       m_axis_tready <= !chance(stall);
+    end
+  end
+
+  // Count the delay-buffer bank accesses
+  always @(posedge clk) begin
+    if (!rst) begin
+      for (int b = 0; b < 2; b++) begin
+        if (dly_ce[b] && dly_we[b]) bank_writes++;
+        if (dly_ce[b] && !dly_we[b]) bank_reads++;
+      end
     end
   end
 
@@ -419,9 +470,25 @@ module pixel_tb;
         $display("MB interval: min %0d, max %0d, mean %0d.%02d cycles", interval_min, interval_max,
                  interval_sum / interval_count, (100 * interval_sum / interval_count) % 100);
       end
+      $display("delay-buffer accesses per MB: %0d writes, %0d reads, over two banks of 96 cycles each",
+               bank_writes / mb_count, bank_reads / mb_count);
       $display("latency: max %0d cycles, output beat %0d (output MB %0d), input beat %0d (MB %0d)", latency_max,
                latency_beat, latency_mb(latency_beat), map_words[latency_beat], map_words[latency_beat] / 96);
       $display("output MB start after its estimate or the previous MB's end: max %0d cycles", start_slack_max);
+      if (gaps == 0 && stall == 0 && reset_at == 0) begin
+        if (interval_count > 0 && interval_max > 96) begin
+          $display("FAIL MB interval %0d cycles at full rate, limit 96", interval_max);
+          failed++;
+        end
+        if (latency_max > 336) begin
+          $display("FAIL latency %0d cycles, limit 336", latency_max);
+          failed++;
+        end
+        if (start_slack_max > 36) begin
+          $display("FAIL output MB started %0d cycles after its estimate, limit 36", start_slack_max);
+          failed++;
+        end
+      end
       $display("%0d passed, %0d failed", passed, failed);
       $finish;
     end

@@ -1,19 +1,5 @@
 #!/usr/bin/env python3
-"""Write stimulus and expected output for the pixel path unit test.
-
-Each case folder holds hex words for $readmemh:
-  info.hex      input beats, output beats, 0, MBs, width_mb, height_mb, pictures
-  in.hex        {tlast, tuser, tdata[31:0]} of every input beat
-  out.hex       {tlast, tuser, tdata[31:0]} of every expected output beat
-  est.hex       the estimate of every MB, fed to the pixel path as the estimate stream
-  settings.hex  FILT_CTRL: {tc_scale, beta_scale, alpha_scale}
-  map.hex       for every output beat, the input beat that carries its samples, or
-                ffffffff for the held lines that wait for the MB row below
-
-Cases of the specification's vector set (tests/cases) are taken as they are, with
-settings.hex and map.hex added. The own cases use blocky synthetic content and random
-estimates, so that every filter path is taken without the estimator.
-"""
+"""Write stimulus and expected output for the pixel path unit test."""
 
 import argparse
 import os
@@ -25,6 +11,11 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import bnr_model  # noqa: E402
 
+# Each case folder holds hex words for $readmemh: info.hex (input beats, output beats, 0, MBs, width_mb,
+# height_mb, pictures), in.hex and out.hex ({tlast, tuser, tdata}), est.hex (the estimate of every MB, fed as
+# the estimate stream), settings.hex (FILT_CTRL) and map.hex (for every output beat the input beat that
+# carries its samples, or ffffffff for the held lines). Cases of tests/cases are taken as they are; the own
+# cases use blocky content and random estimates, so that every filter path is taken without the estimator.
 HELD = 0xFFFFFFFF
 FILT_CTRL_RESET = 12 | 8 << 8 | 16 << 16
 
