@@ -25,9 +25,9 @@ module bnr_qest
 );
 
   localparam int ROUNDS = (31 + SCORERS - 1) / SCORERS;
-  localparam int BANDS = 4;
   localparam int GROUPS = 16;
   localparam int LANES = 4;
+  localparam int WORD_BINS = 8;
 
   logic [2:0]                                   window_count;
   logic                                         restart;
@@ -37,33 +37,27 @@ module bnr_qest
 
   logic                                         read_active;
   logic [3:0]                                   read_count;
-  logic [BANDS-1:0][63:0]                       old_word;
-  logic [2:0]                                   new_return;
-  logic [BANDS-1:0][LANES-1:0][8:0]             difference_low;
-  logic [BANDS-1:0][LANES-1:0][8:0]             difference_high;
-  logic [BANDS-1:0][LANES-1:0][8:0]             addend;
+  logic [WORD_BINS-1:0][1:0][7:0]               pair_sum;
+  logic [WORD_BINS-1:0][7:0]                    word_total;
+  logic [WORD_BINS-1:0][7:0]                    old_total;
+  logic [3:0]                                   new_return;
+  logic [LANES-1:0][10:0]                       difference_low;
+  logic [LANES-1:0][10:0]                       difference_high;
+  logic [LANES-1:0][10:0]                       addend;
 
   logic                                         rotate_active;
   logic                                         clear_active;
   logic [3:0]                                   rotate_group;
   logic [2:0]                                   rotate_round;
-  logic                                         update;
   logic                                         head_zero;
   logic                                         window_enable;
   logic                                         window_clk;
-  logic [BANDS-1:0][LANES-1:0][8:0]             entry;
-  logic [BANDS-1:0][GROUPS-1:0][LANES-1:0][8:0] window;
-  logic [BANDS-1:0][GROUPS-1:0][LANES-1:0][8:0] window_next;
+  logic [LANES-1:0][10:0]                       entry;
+  logic [GROUPS-1:0][LANES-1:0][10:0]           window;
 
   logic                                         tap_valid;
   logic [3:0]                                   tap_group;
   logic [2:0]                                   tap_round;
-  logic [LANES-1:0][10:0]                       lane_total;
-
-  logic                                         sum_valid;
-  logic [3:0]                                   sum_group;
-  logic [2:0]                                   sum_round;
-  logic [LANES-1:0][10:0]                       bin_total;
 
   logic                                         part_first;
   logic                                         part_last;
@@ -96,6 +90,7 @@ module bnr_qest
       read_count <= 4'd0;
       rotate_active <= 1'b0;
       clear_active <= init_start;
+      head_zero <= init_start;
       rotate_group <= 4'd0;
       rotate_round <= 3'd0;
     end else begin
@@ -114,14 +109,16 @@ module bnr_qest
         end
       end
 
-      if (read_active && read_count == 4'd3) begin
+      if (read_active && read_count == 4'd4) begin
         rotate_active <= 1'b1;
+        head_zero <= restart;
         rotate_group <= 4'd0;
         rotate_round <= 3'd0;
       end else if (rotate_active || clear_active) begin
         rotate_group <= rotate_group + 4'd1;
         if (rotate_group == 4'd15) begin
           clear_active <= 1'b0;
+          head_zero <= 1'b0;
           rotate_round <= rotate_round + 3'd1;
           if (rotate_round == 3'(ROUNDS - 1)) begin
             rotate_active <= 1'b0;
@@ -147,35 +144,44 @@ module bnr_qest
   assign est_wen = read_active & read_count[0];
   assign est_waddr = {slot_old, read_count[3:1]};
 
-  // Take the difference of new and old counts, lane by lane
-  // The old word is captured every cycle and is zero when nothing is subtracted. The addend is zero outside the
-  // first round, so that the head of W needs no select of its own.
+  // Add the bands of each bin of the word read in pairs, then the pairs
+  // The sums wrap at 8 bits. One MB puts at most 252 coefficients into a bin, so they are exact.
+  for (genvar j = 0; j < WORD_BINS; j++) begin : g_band_sum
+    always_ff @(posedge clk) begin
+      pair_sum[j][0] <= hist_rdata[0][8*j +: 8] + hist_rdata[1][8*j +: 8];
+      pair_sum[j][1] <= hist_rdata[2][8*j +: 8] + hist_rdata[3][8*j +: 8];
+    end
+
+    assign word_total[j] = pair_sum[j][0] + pair_sum[j][1];
+  end
+
+  // Take the difference of new and old bin totals
+  // The old totals are captured every cycle and are zero when nothing is subtracted. The addend is zero outside
+  // the first round, so that the head of W needs no select of its own.
   always_ff @(posedge clk) begin
     if (rst || init_start) begin
-      new_return <= 3'd0;
+      new_return <= 4'd0;
     end else begin
-      new_return <= {new_return[1:0], read_active & read_count[0]};
+      new_return <= {new_return[2:0], read_active & read_count[0]};
     end
   end
 
   always_ff @(posedge clk) begin
-    old_word <= subtract ? hist_rdata : '0;
+    old_total <= subtract ? word_total : '0;
   end
 
-  for (genvar b = 0; b < BANDS; b++) begin : g_difference
-    for (genvar j = 0; j < LANES; j++) begin : g_lane
-      assign difference_low[b][j] = 9'(hist_rdata[b][8*j +: 8]) - 9'(old_word[b][8*j +: 8]);
+  for (genvar j = 0; j < LANES; j++) begin : g_difference
+    assign difference_low[j] = 11'(word_total[j]) - 11'(old_total[j]);
 
-      always_ff @(posedge clk) begin
-        difference_high[b][j] <= 9'(hist_rdata[b][8*j + 32 +: 8]) - 9'(old_word[b][8*j + 32 +: 8]);
-      end
+    always_ff @(posedge clk) begin
+      difference_high[j] <= 11'(word_total[j + LANES]) - 11'(old_total[j + LANES]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (new_return[1]) begin
+    if (new_return[2]) begin
       addend <= difference_low;
-    end else if (new_return[2]) begin
+    end else if (new_return[3]) begin
       addend <= difference_high;
     end else begin
       addend <= '0;
@@ -183,9 +189,8 @@ module bnr_qest
   end
 
   // Rotate W by one group a cycle, updating the head in the first round
-  // The sum wraps at 9 bits. The result is a window count of at most 448, so it is exact.
-  assign update = rotate_active & (rotate_round == 3'd0);
-  assign head_zero = clear_active | (update & restart);
+  // The sum wraps at 11 bits. The result is a window total of at most 1764, so it is exact. The head is zeroed
+  // through the first pass of a clear or of a restarted row.
   assign window_enable = rotate_active | clear_active;
 
   // Gate the clock of W, which holds still between estimates
@@ -196,48 +201,36 @@ module bnr_qest
     .gclk        (window_clk)
   );
 
-  for (genvar b = 0; b < BANDS; b++) begin : g_window
-    for (genvar j = 0; j < LANES; j++) begin : g_lane
-      assign entry[b][j] = (head_zero ? 9'd0 : window[b][0][j]) + addend[b][j];
-    end
-    assign window_next[b] = {entry[b], window[b][GROUPS - 1:1]};
+  for (genvar j = 0; j < LANES; j++) begin : g_entry
+    assign entry[j] = (head_zero ? 11'd0 : window[0][j]) + addend[j];
   end
 
   always_ff @(posedge window_clk) begin
-    window <= window_next;
+    window <= {entry, window[GROUPS - 1:1]};
   end
 
-  // Add the four bands of the group that just rotated in
+  // Follow the group that just rotated into the tail of W
   always_ff @(posedge clk) begin
     if (rst || init_start) begin
       tap_valid <= 1'b0;
-      sum_valid <= 1'b0;
       part_first <= 1'b0;
       part_last <= 1'b0;
     end else begin
       tap_valid <= rotate_active;
-      sum_valid <= tap_valid;
-      part_first <= sum_valid & (sum_group == 4'd0);
-      part_last <= sum_valid & (sum_group == 4'd15);
+      part_first <= tap_valid & (tap_group == 4'd0);
+      part_last <= tap_valid & (tap_group == 4'd15);
     end
-  end
-
-  for (genvar j = 0; j < LANES; j++) begin : g_total
-    assign lane_total[j] = 11'(window[0][GROUPS - 1][j]) + 11'(window[1][GROUPS - 1][j])
-                         + 11'(window[2][GROUPS - 1][j]) + 11'(window[3][GROUPS - 1][j]);
   end
 
   always_ff @(posedge clk) begin
     tap_group <= rotate_group;
     tap_round <= rotate_round;
-    sum_group <= tap_group;
-    sum_round <= tap_round;
-    bin_total <= lane_total;
-    part_first_round <= (sum_round == 3'd0);
-    part_final_round <= (sum_round == 3'(ROUNDS - 1));
+    part_first_round <= (tap_round == 3'd0);
+    part_final_round <= (tap_round == 3'(ROUNDS - 1));
   end
 
-  // Score every candidate of the round
+  // Score every candidate of the round straight from the tail of W
+  // The scorers look up their multiples from the rotation counters, one cycle ahead of the tail.
   assign chain[SCORERS] = 11'd0;
 
   for (genvar i = 0; i < SCORERS; i++) begin : g_scorer
@@ -245,10 +238,10 @@ module bnr_qest
       .INDEX (i)
     ) u_scorer (
       .clk        (clk),
-      .tap_valid  (tap_valid),
-      .tap_round  (tap_round),
-      .tap_group  (tap_group),
-      .bin_total  (bin_total),
+      .tap_valid  (rotate_active),
+      .tap_round  (rotate_round),
+      .tap_group  (rotate_group),
+      .bin_total  (window[GROUPS - 1]),
       .part_first (part_first),
       .part_last  (part_last),
       .chain_in   (chain[i + 1]),
