@@ -5,16 +5,20 @@ PYTHON ?= python3
 JOBS ?= 8
 CONFIG := signoff/slaney_bnr.toml
 
-.PHONY: all test cases model-test unit bench bench-mutants early floorplan-check test-scorers6 signoff clean
+.PHONY: all ci cases model-test unit bench bench-mutants early test-scorers6
 
-all: test
+all: ci
+
+# Everything that CI runs, with a closing count
+ci:
+	scripts/ci.sh
 
 # Reference model and vectors
 model-test:
 	$(PYTHON) -m pytest -q model
 
 cases:
-	$(PYTHON) model/gen_cases.py --out tests/cases
+	$(PYTHON) model/gen_cases.py
 
 # Unit tests of single units
 unit:
@@ -26,5 +30,9 @@ bench:
 
 bench-mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/mutants
+
+# Constraints and taps of the placed design
+early: gplace
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(JOBS)
 
 -include flow/flow.mk

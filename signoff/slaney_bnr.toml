@@ -5,7 +5,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/slaney_bnr/results/asap7/slaney_bnr/base/1_synth.v"
+synth = "build/slaney_bnr/results/asap7/slaney_bnr/base/1_2_yosys.v"
 odb = "build/slaney_bnr/results/asap7/slaney_bnr/base/6_final.odb"
 gds = "build/slaney_bnr/results/asap7/slaney_bnr/base/6_final.gds"
 
@@ -42,6 +42,11 @@ load_ff = 4
 
 [[timing.port]]
 name = "bist_*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
 modes = ["func", "bist"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
@@ -51,7 +56,25 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
-optional = true
+
+# Functional ports keep their budgets in scan shift
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "*"

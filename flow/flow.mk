@@ -1,0 +1,64 @@
+# Slaney-BNR flow targets
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_CONFIG := $(FLOW_PROJECT)/flow/config.mk
+FLOW_WORK ?= $(FLOW_PROJECT)/build/slaney_bnr
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/slaney_bnr/base
+export NUM_CORES ?= 8
+
+# The platform's list is repeated here, since a DONT_USE_CELLS from the command line replaces it.
+# DFFHQx4 has no scan twin, and SLVT is left to repair.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
+# Sources that synthesis reads
+FLOW_RTL ?= $(addprefix $(FLOW_PROJECT)/,$(shell jq -r '.files[]' $(FLOW_PROJECT)/design.json 2>/dev/null))
+FLOW_SDC := $(FLOW_PROJECT)/constraints/func.sdc
+
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+	WORK_HOME=$(FLOW_WORK) VERILOG_FILES="$(FLOW_RTL)"
+FLOW_STAGE = $(FLOW_PROJECT)/flow/stage.sh $(FLOW_STAMPS) $(FLOW_CONFIG)
+
+.PHONY: synth floorplan gplace place cts route final flow-ci floorplan-check
+
+# Run a stage when its stamp, the hash of its inputs, differs
+synth:
+	@$(FLOW_STAGE) synth "" $(FLOW_RESULTS)/1_synth.odb Synthesis \
+		$(FLOW_RTL) $(FLOW_SDC) -- \
+		$(FLOW_ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
+
+floorplan: synth
+	@$(FLOW_STAGE) floorplan synth $(FLOW_RESULTS)/2_floorplan.odb Floorplan \
+		$(FLOW_PROJECT)/flow/floorplan.tcl $(FLOW_PROJECT)/flow/pdn.tcl -- \
+		$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-floorplan
+
+gplace: floorplan
+	@$(FLOW_STAGE) gplace floorplan $(FLOW_RESULTS)/3_3_place_gp.odb Placement \
+		$(FLOW_PROJECT)/flow/place.tcl $(FLOW_PROJECT)/flow/pins.tcl $(FLOW_PROJECT)/flow/supply.tcl -- \
+		$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: gplace
+	@$(FLOW_STAGE) place gplace $(FLOW_RESULTS)/3_place.odb Placement $(FLOW_PROJECT)/flow/supply.tcl -- \
+		$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cts: place
+	@$(FLOW_STAGE) cts place $(FLOW_RESULTS)/4_cts.odb "Clock tree" \
+		$(FLOW_PROJECT)/flow/macro_clock.tcl $(FLOW_PROJECT)/flow/cts.tcl -- \
+		$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-cts
+
+route: cts
+	@$(FLOW_STAGE) route cts $(FLOW_RESULTS)/5_route.odb Routing -- \
+		$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-route
+
+final: route
+	@$(FLOW_STAGE) final route $(FLOW_RESULTS)/6_final.gds Finishing -- \
+		$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-finish do-gds
+
+flow-ci: gplace
+
+# Hold the placed database and the settings to the floorplan targets
+floorplan-check: gplace
+	openroad -python -exit -no_splash $(FLOW_PROJECT)/flow/check_floorplan.py \
+		$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_CONFIG) $(CHECK_ARGS)

@@ -1,0 +1,16 @@
+# Macro clock pins
+
+# Take the macros' clock pins off their nets before the tree is built. Left on, they get a tree of their own,
+# clocked far ahead of the flip-flops, whose buffers land over the macros where no row is free.
+set block [ord::get_db_block]
+set ::macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {![get_property $pin is_clock]} continue
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    lappend ::macro_clock_pins [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "Clock tree: [llength $::macro_clock_pins] macro clock pins held off the tree"
