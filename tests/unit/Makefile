@@ -32,7 +32,7 @@ endef
 
 .PHONY: all bist bist-verilator bist-icarus regs regs-verilator regs-icarus clean
 
-all: bist regs
+all: bist regs hist qest
 
 bist: bist-verilator bist-icarus
 
