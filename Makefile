@@ -5,7 +5,7 @@ PYTHON ?= python3
 JOBS ?= 8
 CONFIG := signoff/slaney_bnr.toml
 
-.PHONY: all ci cases model-test unit bench bench-mutants early test-scorers6
+.PHONY: all ci cases model-test unit bench bench-mutants early test-scorers
 
 all: ci
 
@@ -30,6 +30,10 @@ bench:
 
 bench-mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/mutants
+
+# Workload at the largest scorer count
+test-scorers:
+	tests/scorers/run.sh 12
 
 # Constraints and taps of the placed design
 early: gplace

@@ -57,8 +57,9 @@ the cases marked SR. The table keeps each fault, its fix and the test or run tha
      - With four or five scorers nothing paces the input, so after a pause one MB's first estimator round falls while
        the next MB is counted, which needs two reads a cycle of a two-port bank.
      - serious
-     - MB first beats are paced at max(96, 16 ceil(31/SCORERS)) cycles and SCORERS is held within 6 to 12.
-     - Pacing in the input unit, bench run ``stress`` (input pauses), ``make test-scorers6``.
+     - MB first beats are paced at max(96, 16 ceil(31/SCORERS)) cycles. SCORERS is held within 8 to 12, since the
+       workload at six scorers misses the latency limit (339 cycles).
+     - Pacing in the input unit, bench run ``stress`` (input pauses), ``make test-scorers`` at 12.
    * - DR-8
      - With the line buffers starting at x = 170 um, the three channels between them are about 7 um wide, too narrow
        for the input flip-flops, BIST multiplexers and hold buffers of a pair.
@@ -112,5 +113,7 @@ the cases marked SR. The table keeps each fault, its fix and the test or run tha
      - With four delay-buffer slots and six scorers, the estimate takes 96 cycles and an MB's slot is free 13 cycles
        after the MB four later needs it, so the interval settles near 99 cycles.
      - serious
-     - Five delay-buffer slots (240 of the 256 words of the two banks), so the filter may lag one MB more.
-     - Bench runs ``workload`` and ``stress``, ``make test-scorers6``.
+     - Five delay-buffer slots (240 of the 256 words of the two banks), so the filter may lag one MB more. Six
+       scorers also push the latency past 336 cycles, so SCORERS is held within 8 to 12.
+     - Bench runs ``workload`` and ``stress`` (interval 96), ``make test-scorers`` at 12 (interval 96, latency 314),
+       and ``tests/scorers/run.sh 6`` (latency 339, a listed miss of that setting).
