@@ -5,7 +5,7 @@ PYTHON ?= python3
 JOBS ?= 8
 CONFIG := signoff/slaney_bnr.toml
 
-.PHONY: all ci cases model-test unit bench bench-mutants early test-scorers
+.PHONY: all ci cases model-test unit bench bench-mutants early test-scorers handoff signoff
 
 all: ci
 
@@ -40,3 +40,12 @@ early: gplace
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(JOBS)
 
 -include flow/flow.mk
+
+# Views for chip integration, one corner a session
+HANDOFF_DIR ?= $(CURDIR)/build/handoff
+handoff: final
+	for corner in slow fast; do \
+		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RESULTS=$(FLOW_RESULTS) PROJECT_DIR=$(CURDIR) \
+		openroad -no_splash -exit flow/handoff.tcl || exit 1; \
+	done
+	cp build/slaney_bnr/scan_chains.txt $(HANDOFF_DIR)/ 2>/dev/null || { echo "handoff: no scan chain description"; exit 1; }

@@ -378,8 +378,9 @@ read-only register, which has no effect.
 Unused bits read 0. Write-only registers read 0.
 
 PIC_SIZE accepts a width of 0 to 480 and a height of 0 to 511. A value out of range ends with ``apb_slverr`` and
-changes nothing. A picture is in flight (STATUS.in_flight) from the cycle in which its first beat is accepted until its
-last output beat is taken.
+changes nothing. A picture is in flight (STATUS.in_flight) from two cycles after its first beat is accepted until two
+cycles after its last output beat is taken. A first beat accepted in the cycle in which PIC_SIZE is written to 0 is
+dropped, as every beat is while PIC_SIZE is 0.
 
 LAST_EST.valid is set by the first estimate after a core reset. STATUS.framing_err stays set until a 1 is written to
 bit 2 of STATUS.
@@ -387,9 +388,10 @@ bit 2 of STATUS.
 Settings
 ~~~~~~~~
 
-PIC_SIZE, EST_CTRL, FILT_CTRL and WMAT are settings. They can be written only while no picture is in flight. A write
-while STATUS.in_flight is 1, or in the core cycle in which the first beat of a picture is accepted, ends with
-``apb_slverr`` and changes nothing. So every MB of a picture is processed with the same settings.
+PIC_SIZE, EST_CTRL, FILT_CTRL and WMAT are settings. They can be written only while no picture is in flight. With no
+other picture in flight, a write in the core cycle in which the first beat of a picture is accepted takes effect, and
+that picture uses the new value. A write in any later cycle of the picture, or at any time while STATUS.in_flight is 1,
+ends with ``apb_slverr`` and changes nothing. So every MB of a picture is processed with the same settings.
 
 Memory test
 -----------
@@ -460,7 +462,8 @@ Requests that can meet
    * - Settings write while a picture is in flight
      - ``apb_slverr``, no change.
    * - Settings write and the first beat of a picture in the same core cycle
-     - The beat is accepted, the write ends with ``apb_slverr``.
+     - The beat is accepted and, with no other picture in flight, the write takes effect. The picture uses the new
+       value.
    * - BIST start while a picture is in flight or a run is in progress
      - Ignored (pin) or ``apb_slverr`` (register).
    * - ``bist_start`` edge and BIST_CTRL write in the same cycle

@@ -47,7 +47,11 @@ module bnr_axis_in
   localparam logic [7:0] PACE_LIMIT = 8'(MB_INTERVAL);
 
   logic        ready;
-  logic        accept;
+  logic        in_valid;
+  logic [31:0] in_data;
+  logic        in_user;
+  logic        in_last;
+
   logic        in_picture;
   logic [6:0]  beat;
   logic [8:0]  column;
@@ -65,77 +69,86 @@ module bnr_axis_in
   logic        tiny_picture;
   logic        picture_start;
   logic        mb_first;
+  logic        mb_end;
   logic        mb_last;
   logic        row_last;
+  logic        bottom_row;
   logic        picture_last;
-
-  logic        in_picture_accept;
-  logic [6:0]  beat_accept;
-  logic [7:0]  pace_hold;
-  logic [7:0]  pace_accept;
-  logic [2:0]  slots_hold;
-  logic [2:0]  slots_accept;
-  logic        pace_ok_hold;
-  logic        pace_ok_accept;
-  logic        first_next_hold;
-  logic        first_next_accept;
-  logic        picture_ok;
-  logic        ready_hold;
-  logic        ready_accept;
-
   logic        beat_valid;
-  logic [31:0] beat_data;
   logic [6:0]  beat_index;
-  logic        beat_row_first;
-  logic        beat_pic_first;
-  logic [2:0]  beat_slot;
-  logic        beat_parity;
+
+  logic        in_picture_next;
+  logic [6:0]  beat_next;
+  logic [7:0]  pace_next;
+  logic [2:0]  slots_accept;
+  logic        offer_end;
+  logic        after_first;
+  logic        after_picture;
+  logic        pace_ok;
+  logic        picture_ok;
+  logic        ready_next;
   logic [31:0] even_data;
 
-  assign accept = s_axis_tvalid & ready;
+  // Register the beat taken at the port
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= s_axis_tvalid & ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data <= s_axis_tdata;
+    in_user <= s_axis_tuser;
+    in_last <= s_axis_tlast;
+  end
+
   assign s_axis_tready = ready;
 
-  // Report the picture's first beat in the cycle it is accepted
-  assign pic_start = accept & picture_start;
+  // Report the picture's first beat in the cycle after it is taken
+  assign pic_start = picture_start;
   assign in_flight = (owed != 25'd0) | mb_accepted;
 
   // Settings of the picture
   assign size_valid = (width_mb != 9'd0) & (height_mb != 9'd0);
   assign tiny_picture = ((width_mb == 9'd1) & (height_mb <= 9'd2)) | ((width_mb == 9'd2) & (height_mb == 9'd1));
 
-  // Classify the beat on offer
-  assign picture_start = ~in_picture & s_axis_tuser;
-  assign mb_first = picture_start | (in_picture & (beat == 7'd0));
-  assign mb_last = in_picture & (beat == 7'(MB_BEATS - 1));
+  // Classify the registered beat, dropping a first beat whose picture size was just cleared
+  assign picture_start = in_valid & ~in_picture & in_user & size_valid;
+  assign mb_first = picture_start | (in_valid & in_picture & (beat == 7'd0));
+  assign mb_end = in_picture & (beat == 7'(MB_BEATS - 1));
+  assign mb_last = in_valid & mb_end;
   assign row_last = (column == width_mb - 9'd1);
-  assign picture_last = mb_last & row_last & (row == height_mb - 9'd1);
+  assign bottom_row = (row == height_mb - 9'd1);
+  assign picture_last = mb_last & row_last & bottom_row;
+  assign beat_valid = in_valid & (in_picture | picture_start);
+  assign beat_index = picture_start ? 7'd0 : beat;
 
-  // Next state with the beat accepted and without
-  assign in_picture_accept = picture_start | (in_picture & ~picture_last);
+  // Advance the framing by the registered beat
+  assign in_picture_next = picture_start | (in_picture & ~picture_last);
   always_comb begin
     if (picture_start) begin
-      beat_accept = 7'd1;
+      beat_next = 7'd1;
     end else if (~in_picture | mb_last) begin
-      beat_accept = 7'd0;
+      beat_next = 7'd0;
     end else begin
-      beat_accept = beat + 7'd1;
+      beat_next = beat + 7'(in_valid);
     end
   end
-  assign pace_hold = (pace == PACE_LIMIT) ? pace : pace + 8'd1;
-  assign pace_accept = mb_first ? 8'd1 : pace_hold;
-  assign slots_hold = slots_used - 3'(release_seen);
-  assign slots_accept = slots_hold + 3'(mb_first);
-  assign pace_ok_hold = (pace_hold == PACE_LIMIT);
-  assign pace_ok_accept = (pace_accept == PACE_LIMIT);
-  assign first_next_hold = ~in_picture | (beat == 7'd0);
-  assign first_next_accept = ~in_picture_accept | (beat_accept == 7'd0);
-  assign picture_ok = tiny_picture | (owed <= HOLD_OFF_BEATS);
+  assign pace_next = mb_first ? 8'd1 : (pace == PACE_LIMIT) ? pace : pace + 8'd1;
+  assign slots_accept = slots_used - 3'(release_seen) + 3'(mb_first);
 
-  // Hold the first beat of an MB for pacing, a free slot and the previous picture's output
-  assign ready_hold = ~hold & size_valid & (~first_next_hold
-                    | (pace_ok_hold & (slots_hold < 3'(DLY_SLOTS)) & (in_picture | picture_ok)));
-  assign ready_accept = ~hold & size_valid & (~first_next_accept
-                      | (pace_ok_accept & (slots_accept < 3'(DLY_SLOTS)) & (in_picture_accept | picture_ok)));
+  // Decide tready one beat ahead, since whether the beat on offer now is taken shows only next cycle.
+  // Whenever the beat after it could open an MB, demand the pacing, a free slot and the picture hold-off
+  // already, so that every beat taken at the port is legal and none has to wait behind the register.
+  // pace_next lags the port by a cycle, hence the limit less one.
+  assign offer_end = ready & in_picture & (in_valid ? (beat == 7'(MB_BEATS - 2)) : (beat == 7'(MB_BEATS - 1)));
+  assign after_first = ~in_picture_next | (beat_next == 7'd0) | offer_end;
+  assign after_picture = ~in_picture_next | (offer_end & row_last & bottom_row);
+  assign pace_ok = (pace_next >= PACE_LIMIT - 8'd1);
+  assign picture_ok = tiny_picture | (owed <= HOLD_OFF_BEATS) | ~after_picture;
+  assign ready_next = ~hold & size_valid & (~after_first | (pace_ok & (slots_accept < 3'(DLY_SLOTS)) & picture_ok));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -145,11 +158,11 @@ module bnr_axis_in
       pace <= PACE_LIMIT;
       slots_used <= '0;
     end else begin
-      ready <= accept ? ready_accept : ready_hold;
-      in_picture <= accept ? in_picture_accept : in_picture;
-      beat <= accept ? beat_accept : beat;
-      pace <= accept ? pace_accept : pace_hold;
-      slots_used <= accept ? slots_accept : slots_hold;
+      ready <= ready_next;
+      in_picture <= in_picture_next;
+      beat <= beat_next;
+      pace <= pace_next;
+      slots_used <= slots_accept;
     end
   end
 
@@ -160,10 +173,10 @@ module bnr_axis_in
       row <= '0;
       slot <= '0;
       parity <= 1'b0;
-    end else if (accept & picture_start) begin
+    end else if (picture_start) begin
       column <= '0;
       row <= '0;
-    end else if (accept & mb_last) begin
+    end else if (mb_last) begin
       slot <= (slot == 3'(DLY_SLOTS - 1)) ? 3'd0 : slot + 3'd1;
       parity <= ~parity;
       if (row_last) begin
@@ -175,7 +188,7 @@ module bnr_axis_in
     end
   end
 
-  // Count the output beats owed for the MBs accepted so far, a cycle late to keep the input ports off the adder
+  // Count the output beats owed for the MBs taken so far
   always_ff @(posedge clk) begin
     if (rst) begin
       release_seen <= 1'b0;
@@ -185,31 +198,17 @@ module bnr_axis_in
     end else begin
       release_seen <= slot_release;
       taken_seen <= beat_taken;
-      mb_accepted <= accept & mb_first;
+      mb_accepted <= mb_first;
       owed <= owed + (mb_accepted ? 25'(MB_BEATS) : 25'd0) - 25'(taken_seen);
     end
   end
 
-  // Register the accepted beat
+  // Flag bad framing
   always_ff @(posedge clk) begin
     if (rst) begin
-      beat_valid <= 1'b0;
       framing_err_set <= 1'b0;
     end else begin
-      beat_valid <= accept & (in_picture | picture_start);
-      framing_err_set <= accept & in_picture & ((s_axis_tlast != mb_last) | s_axis_tuser)
-                       | accept & picture_start & s_axis_tlast;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      beat_data <= s_axis_tdata;
-      beat_index <= picture_start ? 7'd0 : beat;
-      beat_row_first <= picture_start | (column == 9'd0);
-      beat_pic_first <= picture_start | ((column == 9'd0) & (row == 9'd0));
-      beat_slot <= slot;
-      beat_parity <= parity;
+      framing_err_set <= in_valid & in_picture & ((in_last != mb_end) | in_user) | picture_start & in_last;
     end
   end
 
@@ -223,16 +222,16 @@ module bnr_axis_in
   end
 
   always_ff @(posedge clk) begin
-    luma_data <= beat_data;
+    luma_data <= in_data;
     luma_mb_first <= (beat_index == 7'd0);
-    luma_row_first <= beat_row_first;
-    luma_pic_first <= beat_pic_first;
+    luma_row_first <= picture_start | (column == 9'd0);
+    luma_pic_first <= picture_start | ((column == 9'd0) & (row == 9'd0));
   end
 
   // Pair beats into delay-buffer words
   always_ff @(posedge clk) begin
     if (beat_valid & ~beat_index[0]) begin
-      even_data <= beat_data;
+      even_data <= in_data;
     end
   end
 
@@ -246,10 +245,10 @@ module bnr_axis_in
 
   always_ff @(posedge clk) begin
     if (beat_valid & beat_index[0]) begin
-      write_slot <= beat_slot;
+      write_slot <= slot;
       write_word <= beat_index[6:1];
-      write_parity <= beat_parity;
-      write_data <= {beat_data, even_data};
+      write_parity <= parity;
+      write_data <= {in_data, even_data};
       write_last <= (beat_index == 7'(MB_BEATS - 1));
     end
   end

@@ -59,6 +59,7 @@ module bnr_core_regs (
   logic        access;
   logic        write;
   logic        is_wmat;
+  logic        picture_active;
   logic        settings_locked;
   logic        width_valid;
   logic        framing_err;
@@ -116,13 +117,15 @@ module bnr_core_regs (
   assign write = access && req_write;
   assign is_wmat = (req_addr[9:6] == 4'h1);
 
-  // Lock settings while a picture is in flight or starts this cycle
-  assign settings_locked = in_flight || pic_start;
+  // Lock settings from a picture's first processing cycle, the cycle after its first beat is taken.
+  // Use pic_start for that cycle, since in_flight rises a cycle later.
+  assign picture_active = in_flight || pic_start;
+  assign settings_locked = picture_active;
   assign width_valid = (req_wdata[8:0] <= 9'd480);
 
   // Accept a BIST start under the same rule for pin and register
   assign start_request = (start_pin_q && !start_pin_q2) || (write && (req_addr == BIST_CTRL) && req_wdata[0]);
-  assign start_allowed = bist_mode_q && !in_flight && !init_busy && !bist_busy && !bist_start;
+  assign start_allowed = bist_mode_q && !picture_active && !init_busy && !bist_busy && !bist_start;
 
   // Find writes that end with an error
   always_comb begin
@@ -143,7 +146,7 @@ module bnr_core_regs (
       PIC_SIZE: read_data = {7'd0, height_mb, 7'd0, width_mb};
       EST_CTRL: read_data = {16'd0, conf_thresh};
       FILT_CTRL: read_data = {8'd0, tc_scale, beta_scale, alpha_scale};
-      STATUS: read_data = {28'd0, bist_busy, framing_err, init_busy, in_flight};
+      STATUS: read_data = {28'd0, bist_busy, framing_err, init_busy, picture_active};
       LAST_EST: read_data = {23'd0, estimate_valid, 3'd0, estimate};
       BIST_STATUS: read_data = {29'd0, bist_busy, |bist_fail_mask, bist_done};
       BIST_FAIL: read_data = {16'd0, bist_fail_mask};
