@@ -30,3 +30,14 @@ without fill, tap or decap. A record of each run that decided something sits bes
      - 0.19 (placer)
      - not run
      - ``r01_first_placement.rst``
+   * - r02
+     - 5996cea
+     - global placement
+     - 74,264
+     - 9,941
+     - -11.5
+     - -32.5
+     - not run
+     - 0.19 (placer)
+     - not run
+     - ``r02_registered_inputs.rst``
