@@ -61,6 +61,7 @@ for flavor in ("L", "R", "SL", "SRAM"):
 # Hold the SLVT share to the limit
 share = 100 * counts["SL"] / total
 passed = share <= args.limit
-print(f"{'PASS' if passed else 'FAIL'}  SLVT share: {counts['SL']} of {total} cells, {share:.1f}% (limit {args.limit:g}%)")
+print(f"{'PASS' if passed else 'FAIL'}  SLVT share: {counts['SL']} of {total} cells, {share:.1f}%"
+      f" (limit {args.limit:g}%)")
 print("SLVT CHECK PASS" if passed else "SLVT CHECK FAIL")
 sys.exit(0 if passed else 1)

@@ -28,6 +28,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export FLOORPLAN_UTILIZATION = 54
 export FLOORPLAN_ASPECT_RATIO = 3
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
@@ -37,6 +38,7 @@ export TNS_END_PERCENT = 100
 
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/place.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/supply.tcl
@@ -45,5 +47,9 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/supply.tcl
 
 # Clock tree
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/macro_clock.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
+
+# Finishing
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl

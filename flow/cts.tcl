@@ -14,53 +14,257 @@ proc signal_inputs {inst} {
   return $inputs
 }
 
-# Follow a clock net up through the tree's buffers to its source
-proc tree_source {net} {
-  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+# Find the timing pin of a database pin
+proc timing_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Measure the rising clock arrival at a pin of one corner in ps, midway between early and late
+proc clock_arrival {iterm corner} {
+  set vertex [lindex [[timing_pin $iterm] vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) } [$path tag] -> name] && $name eq $corner} {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    error "Clock tree: no clock arrives at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [expr {1e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+# Collect the flip-flops that drive a macro's inputs, directly or through one gate
+proc feeding_flops {macro} {
+  set flops {}
+  foreach iterm [signal_inputs $macro] {
+    if {[set net [$iterm getNet]] eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      dict set flops [$inst getName] $inst
+      continue
+    }
+    foreach input [signal_inputs $inst] {
+      if {[set net [$input getNet]] eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+      if {[[[$driver getInst] getMaster] isSequential]} {
+        dict set flops [[$driver getInst] getName] [$driver getInst]
+      }
+    }
+  }
+  return [dict values $flops]
+}
+
+# Give the clock pin of a flip-flop
+proc clock_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isClocked]} {
+      return $iterm
+    }
+  }
+  error "Clock tree: [$inst getName] has no clock pin"
+}
+
+# List the tree's buffer outputs above a clock pin, nearest first, up to the root buffer
+proc tree_drivers {iterm} {
+  set drivers {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
     set inputs [signal_inputs [$driver getInst]]
-    if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} break
+    if {[llength $inputs] != 1} break
+    lappend drivers $driver
     set net [[lindex $inputs 0] getNet]
   }
-  return [$net getName]
+  return $drivers
 }
 
-# Collect the tree's leaf buffers, those that drive flip-flops
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
-      lappend leaves [list [$driver getInst] [tree_source $net]]
-      break
-    }
+# Measure every macro's lead at the fast corner: the earliest feeding flip-flop's clock against the macro's own
+proc measure_leads {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  foreach name [dict keys $::macro_branches] {
+    set flop_clock [tcl::mathfunc::min {*}[lmap pin [dict get $::macro_branches $name flop_pins] {
+      clock_arrival $pin fast
+    }]]
+    set macro_clock [clock_arrival [lindex [dict get $::macro_branches $name pins] 0] fast]
+    dict set ::macro_branches $name lead [expr {$flop_clock - $macro_clock}]
   }
 }
 
-# Hang each macro clock pin on the input of the nearest leaf buffer of its own clock. The macro is then clocked
-# one buffer ahead of the flip-flops beside it, which gives its inputs the hold margin that the macros need.
+# Hang the branch buffer of a macro on the tree net that one of the tree's buffers drives
+proc hang_branch {name level} {
+  set buffer [dict get $::macro_branches $name buffer]
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect [[lindex [dict get $::macro_branches $name drivers] $level] getNet]
+  dict set ::macro_branches $name level $level
+}
+
+# Give each macro its own branch: a buffer beside its clock pins, driven from the level of the tree above its
+# feeding flip-flops that makes the macro's clock arrive 60 to 80 ps before theirs at the fast corner. The macros
+# need 50 ps of hold on every input, and this lead covers it without hold buffers on the wide input buses.
+set lead_low 60.0
+set lead_high 80.0
+set lead_target 70.0
+set branch_masters {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set ::macro_branches {}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
 foreach entry $::macro_clock_pins {
   lassign $entry iterm net_name
-  set source [tree_source [$block findNet $net_name]]
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 1e30
-  foreach leaf $leaves {
-    lassign $leaf buffer leaf_source
-    if {$leaf_source ne $source} continue
-    lassign [$buffer getLocation] buffer_x buffer_y
-    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $buffer
-      set best_distance $distance
+  set macro [$iterm getInst]
+  set name [$macro getName]
+  set label [string map {. _} $name]
+  if {![dict exists $::macro_branches $name]} {
+    set flops [feeding_flops $macro]
+    if {![llength $flops]} {
+      error "Clock tree: no flip-flop feeds $name"
+    }
+    set earliest ""
+    set flop_arrival 1e30
+    foreach flop $flops {
+      set arrival [clock_arrival [clock_pin $flop] fast]
+      if {$arrival < $flop_arrival} {
+        set flop_arrival $arrival
+        set earliest $flop
+      }
+    }
+    set drivers [tree_drivers [clock_pin $earliest]]
+
+    # Place the buffer just outside the macro's pin edge, level with the clock pin
+    set master [[ord::get_db] findMaster [lindex $branch_masters 0]]
+    lassign [$iterm getAvgXY] found x y
+    set box [$macro getBBox]
+    set offset [expr {round(2.0 * $dbu)}]
+    if {$x - [$box xMin] < [$box xMax] - $x} {
+      set x [expr {[$box xMin] - $offset - [$master getWidth]}]
+    } else {
+      set x [expr {[$box xMax] + $offset}]
+    }
+    set buffer [odb::dbInst_create $block $master macro_clkbuf_$label]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block macro_clk_$label]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+
+    # Start on the level whose output arrives nearest the target, allowing about 25 ps for the branch
+    set start 0
+    set best_error 1e30
+    for {set level 0} {$level < [llength $drivers]} {incr level} {
+      set predicted [expr {$flop_arrival - [clock_arrival [lindex $drivers $level] fast] - 25.0}]
+      if {abs($predicted - $lead_target) < $best_error} {
+        set start $level
+        set best_error [expr {abs($predicted - $lead_target)}]
+      }
+    }
+    dict set ::macro_branches $name [dict create pins {} buffer $buffer drivers $drivers \
+      flop_pins [lmap flop $flops { clock_pin $flop }] level $start tried {}]
+  }
+  $iterm connect [$block findNet macro_clk_$label]
+  dict with ::macro_branches $name {
+    lappend pins $iterm
+  }
+}
+foreach name [dict keys $::macro_branches] {
+  hang_branch $name [dict get $::macro_branches $name level]
+}
+
+# Move a branch one level up or down while its lead is outside the window
+for {set round 0} {$round < 5} {incr round} {
+  measure_leads
+  set moved 0
+  foreach name [dict keys $::macro_branches] {
+    dict with ::macro_branches $name {
+      dict set tried $level $lead
+      set next $level
+      if {$lead < $lead_low} {
+        set next [expr {$level + 1}]
+      } elseif {$lead > $lead_high} {
+        set next [expr {$level - 1}]
+      }
+    }
+    set tried [dict get $::macro_branches $name tried]
+    if {$next >= 0 && $next < [llength [dict get $::macro_branches $name drivers]] && ![dict exists $tried $next]} {
+      hang_branch $name $next
+      incr moved
     }
   }
-  if {$best eq ""} {
-    error "Clock tree: no leaf buffer of $source for [[$iterm getInst] getName]"
+  if {!$moved} break
+}
+
+# Settle on the lowest level that gives at least the low end of the window, then slow its buffer while the lead
+# is above the window, since the levels of the tree lie about 25 ps apart
+foreach name [dict keys $::macro_branches] {
+  set choice ""
+  dict for {level lead} [dict get $::macro_branches $name tried] {
+    if {$lead >= $lead_low && ($choice eq "" || $level < $choice)} {
+      set choice $level
+    }
   }
-  set parent [[lindex [signal_inputs $best] 0] getNet]
-  $iterm connect $parent
-  puts [format "Clock tree: %s/%s on %s, %.1f um from %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$parent getName] [expr {$best_distance / $dbu}] [$best getName]]
+  if {$choice eq ""} {
+    set choice [lindex [lsort -integer [dict keys [dict get $::macro_branches $name tried]]] end]
+  }
+  hang_branch $name $choice
+  dict set ::macro_branches $name size 0
+}
+foreach master_name [lrange $branch_masters 1 end] {
+  measure_leads
+  set resized 0
+  foreach name [dict keys $::macro_branches] {
+    dict with ::macro_branches $name {
+      if {$lead > $lead_high} {
+        set previous [[$buffer getMaster] getName]
+        $buffer swapMaster [[ord::get_db] findMaster $master_name]
+        incr resized
+      }
+    }
+  }
+  if {!$resized} break
+}
+measure_leads
+
+# Try the level below with the fastest buffer where the slowest still leads by too much
+set lowered {}
+foreach name [dict keys $::macro_branches] {
+  dict with ::macro_branches $name {
+    if {$lead > $lead_high && $level > 0} {
+      dict set lowered $name [list $level [[$buffer getMaster] getName] $lead]
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $branch_masters 0]]
+    }
+  }
+  if {[dict exists $lowered $name]} {
+    hang_branch $name [expr {[dict get $::macro_branches $name level] - 1}]
+  }
+}
+if {[dict size $lowered]} {
+  measure_leads
+  dict for {name previous} $lowered {
+    lassign $previous level master_name lead
+    if {abs([dict get $::macro_branches $name lead] - $lead_target) > abs($lead - $lead_target)} {
+      [dict get $::macro_branches $name buffer] swapMaster [[ord::get_db] findMaster $master_name]
+      hang_branch $name $level
+    }
+  }
+  measure_leads
+}
+
+# Report each branch
+foreach name [dict keys $::macro_branches] {
+  dict with ::macro_branches $name {
+    puts [format "Clock tree: %-22s %-20s on %-26s lead %5.1f ps at the fast corner" $name \
+      [[$buffer getMaster] getName] [[[$buffer findITerm A] getNet] getName] $lead]
+    if {$lead < $lead_low || $lead > $lead_high} {
+      puts "Clock tree: lead of $name outside $lead_low to $lead_high ps"
+    }
+  }
 }
 
 # Read the constraints again, so that the port budgets count from the mean clock arrival of the built tree

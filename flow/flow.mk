@@ -10,8 +10,15 @@ export NUM_CORES ?= 8
 
 # The platform's list is repeated here, since a DONT_USE_CELLS from the command line replaces it.
 # DFFHQx4 has no scan twin, and SLVT is left to repair.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
+PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+SYNTH_DONT_USE := $(PLATFORM_DONT_USE) DFFHQx4_ASAP7* *_ASAP7_75t_SL
+
+PLACE_DONT_USE := $(PLATFORM_DONT_USE) DFFHQx4_ASAP7*
+
+# From the clock tree on, the weak xp gates stay barred letter by letter, which frees the HB delay cells (HB1xp67
+# to HB4xp67) for hold repair. With BUFx2 alone, repair stopped short of the hold of the macro inputs and the
+# register paths with RSZ-0064. They stay barred before the tree, where port buffering took HB3xp67 (112 ps).
+FLOW_DONT_USE := *x1p*_ASAP7* $(foreach letter,A I M N O X,$(letter)*xp*_ASAP7*) HAxp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # Sources that synthesis reads
 FLOW_RTL ?= $(addprefix $(FLOW_PROJECT)/,$(shell jq -r '.files[]' $(FLOW_PROJECT)/design.json 2>/dev/null))
@@ -21,7 +28,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 	WORK_HOME=$(FLOW_WORK) VERILOG_FILES="$(FLOW_RTL)"
 FLOW_STAGE = $(FLOW_PROJECT)/flow/stage.sh $(FLOW_STAMPS) $(FLOW_CONFIG)
 
-.PHONY: synth floorplan gplace place cts route final flow-ci floorplan-check
+.PHONY: synth floorplan gplace place cts route final flow-ci floorplan-check clock-report
 
 # Run a stage when its stamp, the hash of its inputs, differs
 synth:
@@ -32,16 +39,16 @@ synth:
 floorplan: synth
 	@$(FLOW_STAGE) floorplan synth $(FLOW_RESULTS)/2_floorplan.odb Floorplan \
 		$(FLOW_PROJECT)/flow/floorplan.tcl $(FLOW_PROJECT)/flow/pdn.tcl -- \
-		$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-floorplan
+		$(FLOW_ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-floorplan
 
 gplace: floorplan
 	@$(FLOW_STAGE) gplace floorplan $(FLOW_RESULTS)/3_3_place_gp.odb Placement \
 		$(FLOW_PROJECT)/flow/place.tcl $(FLOW_PROJECT)/flow/pins.tcl $(FLOW_PROJECT)/flow/supply.tcl -- \
-		$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+		$(FLOW_ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place: gplace
 	@$(FLOW_STAGE) place gplace $(FLOW_RESULTS)/3_place.odb Placement $(FLOW_PROJECT)/flow/supply.tcl -- \
-		$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+		$(FLOW_ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 cts: place
 	@$(FLOW_STAGE) cts place $(FLOW_RESULTS)/4_cts.odb "Clock tree" \
@@ -53,7 +60,7 @@ route: cts
 		$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-route
 
 final: route
-	@$(FLOW_STAGE) final route $(FLOW_RESULTS)/6_final.gds Finishing -- \
+	@$(FLOW_STAGE) final route $(FLOW_RESULTS)/6_final.gds Finishing $(FLOW_PROJECT)/flow/final.tcl -- \
 		$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-finish do-gds
 
 flow-ci: gplace
@@ -62,3 +69,13 @@ flow-ci: gplace
 floorplan-check: gplace
 	openroad -python -exit -no_splash $(FLOW_PROJECT)/flow/check_floorplan.py \
 		$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_CONFIG) $(CHECK_ARGS)
+
+# Report clock insertion, skew and macro clock lead on the routed database, with sign-off's SPEF where given
+# (a path with CORNER in place of the corner's name)
+CLOCK_REPORT_ODB ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_REPORT_SPEF ?=
+clock-report:
+	SLOW_LIB_FILES="$$($(FLOW_ORFS) print-SLOW_LIB_FILES | sed 's/^[^:]*: *//')" \
+	FAST_LIB_FILES="$$($(FLOW_ORFS) print-FAST_LIB_FILES | sed 's/^[^:]*: *//')" \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB) CLOCK_REPORT_SDC=$(FLOW_SDC) \
+	CLOCK_REPORT_SPEF=$(CLOCK_REPORT_SPEF) openroad -exit -no_splash -threads $(NUM_CORES) $(FLOW_PROJECT)/flow/clock_report.tcl

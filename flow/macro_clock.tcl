@@ -14,3 +14,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock tree: [llength $::macro_clock_pins] macro clock pins held off the tree"
+
+# Estimate clock wires with the resistance of M5, since the tree routes on M4 and above and the platform's
+# clock estimate of 51 ohm/um fits the lowest layers
+set_wire_rc -clock -layer M5

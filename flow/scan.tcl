@@ -11,7 +11,7 @@ set db [ord::get_db]
 set unscanned_patterns {*_sync.*}
 
 # Remove the cells that drive a net up to its tie cells, as long as they drive nothing else
-proc remove_constant_driver {block net} {
+proc remove_constant_driver {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
@@ -32,11 +32,22 @@ proc remove_constant_driver {block net} {
         incr loads [$sink isInputSignal]
       }
       if {$loads == 0} {
-        remove_constant_driver $block $input
+        remove_constant_driver $input
         odb::dbNet_destroy $input
       }
     }
   }
+}
+
+# Give the net of a port, adding one where the port has none
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
 }
 
 # Sort the flip-flops into functional, unscanned and scan
@@ -69,12 +80,10 @@ foreach name [lsort $unscanned] {
   puts "Scan:   left out $name"
 }
 
-set scan_en [[$block findBTerm scan_en] getNet]
-if {$scan_en eq "NULL"} {
-  error "Scan: port scan_en has no net"
-}
+set scan_en [port_net $block scan_en]
 
-# Swap each functional flip-flop for its scan twin of the same drive and threshold, on the same nets
+# Swap each functional flip-flop for its scan twin of the same drive and threshold, on the same nets and in the
+# same place if it has one
 foreach inst $functional {
   regexp {^DFFHQN(x[123]_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> variant
   set master [$db findMaster SDFH$variant]
@@ -86,8 +95,16 @@ foreach inst $functional {
   foreach pin {D CLK QN} {
     lappend nets $pin [[$inst findITerm $pin] getNet]
   }
+  set placed [$inst isPlaced]
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block $master $name]
+  if {$placed} {
+    $scan_flop setOrient $orient
+    $scan_flop setLocation {*}$location
+    $scan_flop setPlacementStatus PLACED
+  }
   foreach {pin net} $nets {
     if {$net ne "NULL"} {
       [$scan_flop findITerm $pin] connect $net
@@ -142,7 +159,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set order [concat $eastward $westward]
 
   # Connect scan_in to the first flip-flop and each output to the next scan input
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set net [port_net $block "scan_in\[$chain\]"]
   if {[llength [$net getITerms]] != 0} {
     error "Scan: scan_in\[$chain\] already drives [llength [$net getITerms]] pins"
   }
@@ -164,18 +181,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # Drive scan_out from the last flip-flop through a buffer, in place of the tie-low that the RTL leaves
-  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  remove_constant_driver $block $port_net
+  set output_net [port_net $block "scan_out\[$chain\]"]
+  remove_constant_driver $output_net
   regexp {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] suffix
   set buffer [odb::dbInst_create $block [$db findMaster BUFx2$suffix] "scan_out_buffer$chain"]
   [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
+  [$buffer findITerm Y] connect $output_net
   $buffer setLocation {*}$previous
   $buffer setPlacementStatus PLACED
 
   set bottom [expr {[lindex $strip 0 2] / double($dbu)}]
   set top [expr {[lindex $strip end 2] / double($dbu)}]
-  puts [format "Scan: chain %2d, %d flip-flops, y %.1f to %.1f um, %.0f um between flip-flops" \
+  puts [format "Scan: chain %2d, %d flip-flops, y %.1f to %.1f um, %.0f um from flip-flop to flip-flop" \
     $chain [llength $order] $bottom $top [expr {$wire / double($dbu)}]]
 }
 

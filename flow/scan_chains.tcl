@@ -1,12 +1,13 @@
 # Scan chain description
 
 # Read the database unless a flow step has one open
+set source_name "the database just stitched"
 if {![info exists description]} {
   read_db $::env(SCAN_DATABASE)
   set description $::env(SCAN_DESCRIPTION)
+  set source_name [file tail $::env(SCAN_DATABASE)]
 }
 set block [ord::get_db_block]
-set source_name [expr {[info exists ::env(SCAN_DATABASE)] ? [file tail $::env(SCAN_DATABASE)] : "the database just stitched"}]
 
 # Find the scan inputs, scan outputs and flip-flops that a net reaches through buffers and inverters
 proc scan_targets {net inversions} {
@@ -76,7 +77,8 @@ set out [open $description w]
 puts $out "# Slaney-BNR scan chains"
 puts $out "# Traced from $source_name by flow/scan_chains.tcl"
 puts $out "# Shift with scan_mode = 1 and scan_en = 1 on the rising edge of clk."
-puts $out "# Polarity same: scan_out shows the bit that entered scan_in length cycles earlier. Inverted: its complement."
+puts $out "# Polarity same: scan_out shows the bit that entered scan_in length cycles earlier."
+puts $out "# Polarity inverted: it shows the complement of that bit."
 puts $out ""
 puts $out "chains [llength $chains]"
 puts $out "# chain scan_in scan_out length inversions polarity"

@@ -43,6 +43,8 @@ step unit make unit
 record unit $?
 step bench make bench-mutants JOBS=4
 record bench $?
+step scorers make test-scorers
+record scorers $?
 
 wait $flow_pid
 record flow $?

@@ -91,3 +91,67 @@ reason = "scan flip-flops are swapped and stitched on the placed database"
 # IR drop at the macros' full-load power
 [power]
 mode = "func"
+
+# Feed each rail at bumps 43.2 um apart on its own M9 straps (every second strap, rows 43.2 um apart, VDD and VSS
+# bumps alternating along a row), with three points along the strap under each 16 um bump pad
+sources.VDD = [
+  ["M9", 9.24, 19.5], ["M9", 9.24, 25.5], ["M9", 9.24, 31.5],
+  ["M9", 52.44, 19.5], ["M9", 52.44, 25.5], ["M9", 52.44, 31.5],
+  ["M9", 95.64, 19.5], ["M9", 95.64, 25.5], ["M9", 95.64, 31.5],
+  ["M9", 138.84, 19.5], ["M9", 138.84, 25.5], ["M9", 138.84, 31.5],
+  ["M9", 182.04, 19.5], ["M9", 182.04, 25.5], ["M9", 182.04, 31.5],
+  ["M9", 225.24, 19.5], ["M9", 225.24, 25.5], ["M9", 225.24, 31.5],
+  ["M9", 268.44, 19.5], ["M9", 268.44, 25.5], ["M9", 268.44, 31.5],
+  ["M9", 311.64, 19.5], ["M9", 311.64, 25.5], ["M9", 311.64, 31.5],
+  ["M9", 354.84, 19.5], ["M9", 354.84, 25.5], ["M9", 354.84, 31.5],
+  ["M9", 398.04, 19.5], ["M9", 398.04, 25.5], ["M9", 398.04, 31.5],
+  ["M9", 9.24, 62.7], ["M9", 9.24, 68.7], ["M9", 9.24, 74.7],
+  ["M9", 52.44, 62.7], ["M9", 52.44, 68.7], ["M9", 52.44, 74.7],
+  ["M9", 95.64, 62.7], ["M9", 95.64, 68.7], ["M9", 95.64, 74.7],
+  ["M9", 138.84, 62.7], ["M9", 138.84, 68.7], ["M9", 138.84, 74.7],
+  ["M9", 182.04, 62.7], ["M9", 182.04, 68.7], ["M9", 182.04, 74.7],
+  ["M9", 225.24, 62.7], ["M9", 225.24, 68.7], ["M9", 225.24, 74.7],
+  ["M9", 268.44, 62.7], ["M9", 268.44, 68.7], ["M9", 268.44, 74.7],
+  ["M9", 311.64, 62.7], ["M9", 311.64, 68.7], ["M9", 311.64, 74.7],
+  ["M9", 354.84, 62.7], ["M9", 354.84, 68.7], ["M9", 354.84, 74.7],
+  ["M9", 398.04, 62.7], ["M9", 398.04, 68.7], ["M9", 398.04, 74.7],
+  ["M9", 9.24, 105.9], ["M9", 9.24, 111.9], ["M9", 9.24, 117.9],
+  ["M9", 52.44, 105.9], ["M9", 52.44, 111.9], ["M9", 52.44, 117.9],
+  ["M9", 95.64, 105.9], ["M9", 95.64, 111.9], ["M9", 95.64, 117.9],
+  ["M9", 138.84, 105.9], ["M9", 138.84, 111.9], ["M9", 138.84, 117.9],
+  ["M9", 182.04, 105.9], ["M9", 182.04, 111.9], ["M9", 182.04, 117.9],
+  ["M9", 225.24, 105.9], ["M9", 225.24, 111.9], ["M9", 225.24, 117.9],
+  ["M9", 268.44, 105.9], ["M9", 268.44, 111.9], ["M9", 268.44, 117.9],
+  ["M9", 311.64, 105.9], ["M9", 311.64, 111.9], ["M9", 311.64, 117.9],
+  ["M9", 354.84, 105.9], ["M9", 354.84, 111.9], ["M9", 354.84, 117.9],
+  ["M9", 398.04, 105.9], ["M9", 398.04, 111.9], ["M9", 398.04, 117.9],
+]
+sources.VSS = [
+  ["M9", 28.84, 19.5], ["M9", 28.84, 25.5], ["M9", 28.84, 31.5],
+  ["M9", 72.04, 19.5], ["M9", 72.04, 25.5], ["M9", 72.04, 31.5],
+  ["M9", 115.24, 19.5], ["M9", 115.24, 25.5], ["M9", 115.24, 31.5],
+  ["M9", 158.44, 19.5], ["M9", 158.44, 25.5], ["M9", 158.44, 31.5],
+  ["M9", 201.64, 19.5], ["M9", 201.64, 25.5], ["M9", 201.64, 31.5],
+  ["M9", 244.84, 19.5], ["M9", 244.84, 25.5], ["M9", 244.84, 31.5],
+  ["M9", 288.04, 19.5], ["M9", 288.04, 25.5], ["M9", 288.04, 31.5],
+  ["M9", 331.24, 19.5], ["M9", 331.24, 25.5], ["M9", 331.24, 31.5],
+  ["M9", 374.44, 19.5], ["M9", 374.44, 25.5], ["M9", 374.44, 31.5],
+  ["M9", 28.84, 62.7], ["M9", 28.84, 68.7], ["M9", 28.84, 74.7],
+  ["M9", 72.04, 62.7], ["M9", 72.04, 68.7], ["M9", 72.04, 74.7],
+  ["M9", 115.24, 62.7], ["M9", 115.24, 68.7], ["M9", 115.24, 74.7],
+  ["M9", 158.44, 62.7], ["M9", 158.44, 68.7], ["M9", 158.44, 74.7],
+  ["M9", 201.64, 62.7], ["M9", 201.64, 68.7], ["M9", 201.64, 74.7],
+  ["M9", 244.84, 62.7], ["M9", 244.84, 68.7], ["M9", 244.84, 74.7],
+  ["M9", 288.04, 62.7], ["M9", 288.04, 68.7], ["M9", 288.04, 74.7],
+  ["M9", 331.24, 62.7], ["M9", 331.24, 68.7], ["M9", 331.24, 74.7],
+  ["M9", 374.44, 62.7], ["M9", 374.44, 68.7], ["M9", 374.44, 74.7],
+  ["M9", 28.84, 105.9], ["M9", 28.84, 111.9], ["M9", 28.84, 117.9],
+  ["M9", 72.04, 105.9], ["M9", 72.04, 111.9], ["M9", 72.04, 117.9],
+  ["M9", 115.24, 105.9], ["M9", 115.24, 111.9], ["M9", 115.24, 117.9],
+  ["M9", 158.44, 105.9], ["M9", 158.44, 111.9], ["M9", 158.44, 117.9],
+  ["M9", 201.64, 105.9], ["M9", 201.64, 111.9], ["M9", 201.64, 117.9],
+  ["M9", 244.84, 105.9], ["M9", 244.84, 111.9], ["M9", 244.84, 117.9],
+  ["M9", 288.04, 105.9], ["M9", 288.04, 111.9], ["M9", 288.04, 117.9],
+  ["M9", 331.24, 105.9], ["M9", 331.24, 111.9], ["M9", 331.24, 117.9],
+  ["M9", 374.44, 105.9], ["M9", 374.44, 111.9], ["M9", 374.44, 117.9],
+]

@@ -20,6 +20,11 @@ module slaney_bnr_tb;
   localparam int CoreStatusEdges = 4;
   localparam real ResetLength = 50.0;
 
+  // The bench changes inputs this long after the edge that it waits for. Verilator applies a nonblocking assignment
+  // made by a waiting task before the clocked blocks of that same edge, so inputs must not change on the edge.
+  localparam real ApbDriveDelay = 2.0;
+  localparam real PinDriveDelay = 0.25;
+
   // Register map
   localparam logic [11:0] AddrId = 12'h000;
   localparam logic [11:0] AddrSysStatus = 12'h004;
@@ -233,7 +238,7 @@ module slaney_bnr_tb;
   initial begin
     if ($value$plusargs("seed=%d", seed))
       ;
-    pclk_phase_ns = 3.37 + 0.01 * real'(seed % 50);
+    pclk_phase_ns = 3.03 + 0.02 * real'(seed % 20);
     #(pclk_phase_ns);
     forever begin
       pclk = 1'b1;
@@ -610,6 +615,9 @@ module slaney_bnr_tb;
 
   // APB master
   longint apb_setup_edge = 0;
+  longint apb_setup_cycle = 0;
+  longint apb_done_edge = -1;
+  int back_to_back_percent = 50;
 
   task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit slverr, output bit aborted);
@@ -617,24 +625,31 @@ module slaney_bnr_tb;
     rdata = '0;
     slverr = 1'b0;
     aborted = 1'b0;
-    @(posedge pclk);
+
+    // Start right after the previous access half of the time, with no idle cycle between them
+    if (pclk_edges != apb_done_edge || $urandom_range(99) >= back_to_back_percent) begin
+      @(posedge pclk);
+      #(ApbDriveDelay);
+    end
     if (!presetn) begin
       aborted = 1'b1;
       return;
     end
-    apb_sel_master <= 1'b1;
-    apb_enable_master <= 1'b0;
-    apb_write <= write;
-    apb_addr <= addr;
-    apb_wdata <= wdata;
+    apb_sel_master = 1'b1;
+    apb_enable_master = 1'b0;
+    apb_write = write;
+    apb_addr = addr;
+    apb_wdata = wdata;
     apb_setup_edge = pclk_edges;
+    apb_setup_cycle = cycle;
     @(posedge pclk);
+    #(ApbDriveDelay);
     if (!presetn) begin
       aborted = 1'b1;
-      apb_sel_master <= 1'b0;
+      apb_sel_master = 1'b0;
       return;
     end
-    apb_enable_master <= 1'b1;
+    apb_enable_master = 1'b1;
     waited = 0;
     forever begin
       @(posedge pclk);
@@ -654,8 +669,43 @@ module slaney_bnr_tb;
         break;
       end
     end
-    apb_sel_master <= 1'b0;
-    apb_enable_master <= 1'b0;
+    #(ApbDriveDelay);
+    apb_sel_master = 1'b0;
+    apb_enable_master = 1'b0;
+    if (!aborted)
+      apb_done_edge = pclk_edges;
+  endtask
+
+  // Read a pclk-side register with the master on clk, since scan_mode clocks the APB side from clk. The access
+  // starts just after a pclk edge, so that an APB side left on pclk answers many clk cycles late.
+  task automatic scan_mode_read(input logic [11:0] addr, input logic [31:0] expected);
+    int waited;
+    @(posedge pclk);
+    @(posedge clk);
+    #(PinDriveDelay * period_ns);
+    apb_sel_master = 1'b1;
+    apb_enable_master = 1'b0;
+    apb_write = 1'b0;
+    apb_addr = addr;
+    @(posedge clk);
+    #(PinDriveDelay * period_ns);
+    apb_enable_master = 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge clk);
+      if (apb_ready || waited > 40)
+        break;
+      waited++;
+    end
+    if (waited > 2)
+      report_error($sformatf("scan_mode read of 0x%03h: apb_ready after %0d clk cycles of access phase", addr, waited + 1));
+    else if (apb_rdata != expected || apb_slverr)
+      report_error($sformatf("scan_mode read of 0x%03h: expected %08h, got %08h, apb_slverr %0d", addr, expected, apb_rdata,
+                             apb_slverr));
+    #(PinDriveDelay * period_ns);
+    apb_sel_master = 1'b0;
+    apb_enable_master = 1'b0;
+    @(posedge clk);
   endtask
 
   task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
@@ -839,7 +889,6 @@ module slaney_bnr_tb;
     latency_max = 0;
   endtask
 
-  //--------------------------------------------------------------------------------------------------------------------
   // workload
   task automatic test_workload();
     bit sampling;
@@ -847,7 +896,6 @@ module slaney_bnr_tb;
     start_run();
     apply_settings();
     sustained = 1'b1;
-    m_axis_tready <= 1'b1;
     clear_figures();
     queue_pictures(1);
     sampling = 1'b1;
@@ -894,6 +942,22 @@ module slaney_bnr_tb;
     queue_pictures(2);
     wait_pictures("stress, short bursts");
     progress($sformatf("stress: mean MB interval %0.2f cycles under short bursts (information)", mean_interval()));
+
+    // Pauses between the MBs of the first picture, so that MBs wait for their right neighbours and for the row below
+    progress("stress: pauses of up to 400 cycles between MBs");
+    burst_percent = 3;
+    burst_max = 8;
+    for (int i = 0; i < picture_beats; i++)
+      accept_cycle[i] = -1;
+    queue_pictures(1);
+    for (int m = 1; m <= case_mbs / case_pictures; m++) begin
+      src_limit = m * MbBeats;
+      while (accept_cycle[src_limit - 1] < 0)
+        @(posedge clk);
+      wait_cycles($urandom_range(400));
+    end
+    src_limit = -1;
+    wait_pictures("stress, pauses between MBs");
     burst_percent = 0;
     check_last_est(case_mbs - 1);
     check_idle_status(32'h0);
@@ -936,31 +1000,37 @@ module slaney_bnr_tb;
     check_last_est(case_mbs - 1);
     check_idle_status(32'h0);
 
-    // One MB wide, with framing errors that the block must ignore
+    // One MB wide
     load_case("narrow");
     apply_settings();
-    inject_tlast_set = 100;
-    inject_tlast_clear = 2 * MbBeats + MbBeats - 1;
-    inject_tuser_set = 3 * MbBeats + 40;
     queue_pictures(1);
-    wait_pictures("narrow with framing errors");
+    wait_pictures("narrow");
+    check_last_est(case_mbs - 1);
+    check_idle_status(32'h0);
+
+    // One MB, clean and then with each kind of framing error, which the block must flag and otherwise ignore
+    load_case("single");
+    apply_settings();
+    for (int kind = 0; kind < 4; kind++) begin
+      inject_tlast_set = (kind == 1) ? 40 : -1;
+      inject_tlast_clear = (kind == 2) ? MbBeats - 1 : -1;
+      inject_tuser_set = (kind == 3) ? 50 : -1;
+      queue_pictures(1);
+      wait_pictures($sformatf("single, framing error kind %0d", kind));
+      check_last_est(case_mbs - 1);
+      check_idle_status(kind == 0 ? 32'h0 : 32'h4);
+      if (kind == 1) begin
+        reg_write(AddrStatus, 32'h0, 1'b0);
+        check_idle_status(32'h4);
+      end
+      if (kind != 0) begin
+        reg_write(AddrStatus, 32'h4, 1'b0);
+        check_idle_status(32'h0);
+      end
+    end
     inject_tlast_set = -1;
     inject_tlast_clear = -1;
     inject_tuser_set = -1;
-    check_last_est(case_mbs - 1);
-    check_idle_status(32'h4);
-    reg_write(AddrStatus, 32'h0, 1'b0);
-    check_idle_status(32'h4);
-    reg_write(AddrStatus, 32'h4, 1'b0);
-    check_idle_status(32'h0);
-
-    // One MB
-    load_case("single");
-    apply_settings();
-    queue_pictures(2);
-    wait_pictures("single");
-    check_last_est(case_mbs - 1);
-    check_idle_status(32'h0);
   endtask
 
   // regs
@@ -988,12 +1058,17 @@ module slaney_bnr_tb;
     for (int i = 0; i < 64; i++)
       reg_check(AddrWmat + 12'(4 * i), WmatReset, 32'hFFFF_FFFF);
 
-    // No beat is taken while PIC_SIZE is 0
-    progress("regs: input held while PIC_SIZE is 0");
+    // No beat is taken while either field of PIC_SIZE is 0
+    progress("regs: input held while a field of PIC_SIZE is 0");
     expect_no_input = 1'b1;
-    no_input_reason = "while PIC_SIZE is 0";
+    no_input_reason = "while a field of PIC_SIZE is 0";
     queue_pictures(1);
-    wait_cycles(300);
+    wait_cycles(200);
+    reg_write(AddrPicSize, 32'h0000_0003, 1'b0);
+    wait_cycles(200);
+    reg_write(AddrPicSize, 32'h0002_0000, 1'b0);
+    wait_cycles(200);
+    reg_write(AddrPicSize, 32'h0000_0000, 1'b0);
     expect_no_input = 1'b0;
     src_active = 1'b0;
     src_drop = 1'b1;
@@ -1019,6 +1094,12 @@ module slaney_bnr_tb;
     reg_check(AddrWmat + 12'h098, WmatReset, 32'hFFFF_FFFF);
     reg_check(AddrWmat + 12'h0F8, WmatReset, 32'hFFFF_FFFF);
     reg_check(AddrWmat + 12'h0FC, 32'h0001_0000, 32'hFFFF_FFFF);
+
+    // Give every WMAT entry its own value, so that the read back shows the address decoding
+    for (int i = 0; i < 64; i++)
+      reg_write(AddrWmat + 12'(4 * i), (32'(i) * 32'd2053 + 32'h0000_A5A5) & 32'h0001_FFFF, 1'b0);
+    for (int i = 0; i < 64; i++)
+      reg_check(AddrWmat + 12'(4 * i), (32'(i) * 32'd2053 + 32'h0000_A5A5) & 32'h0001_FFFF, 32'hFFFF_FFFF);
 
     // PIC_SIZE range
     progress("regs: PIC_SIZE range");
@@ -1083,9 +1164,23 @@ module slaney_bnr_tb;
     // Settings are writable again
     reg_write(AddrWmat + 12'h014, setting_value(AddrWmat + 12'h014), 1'b0);
     reg_write(AddrEstCtrl, setting_value(AddrEstCtrl), 1'b0);
+
+    // Clock the APB side from clk
+    progress("regs: scan_mode clocks the APB side from clk");
+    @(posedge clk);
+    #(PinDriveDelay * period_ns);
+    scan_mode = 1'b1;
+    wait_cycles(4);
+    scan_mode_read(AddrId, IdValue);
+    scan_mode_read(AddrSysStatus, 32'h0);
+    @(posedge clk);
+    #(PinDriveDelay * period_ns);
+    scan_mode = 1'b0;
+    wait_pclk(4);
+    reg_check(AddrId, IdValue, 32'hFFFF_FFFF);
+    reg_check(AddrEstCtrl, setting_value(AddrEstCtrl), 32'hFFFF_FFFF);
   endtask
 
-  //--------------------------------------------------------------------------------------------------------------------
   // Core reset checks after rst_n rises: core registers give apb_slverr with read data 0 until
   // SYS_STATUS.core_in_reset reads 0, and work from then on
   task automatic check_core_recovery(input longint release_edge);
@@ -1093,9 +1188,12 @@ module slaney_bnr_tb;
     bit slverr;
     bit aborted;
     bit seen_clear;
+    int refused;
     seen_clear = 1'b0;
+    refused = 0;
     for (int tries = 0; tries < 12 && !seen_clear; tries++) begin
       apb_transfer(1'b0, AddrPicSize, '0, data, slverr, aborted);
+      refused += slverr;
       if (slverr && data != 0)
         report_error($sformatf("core read during core reset ended with apb_slverr and read data %08h", data));
       if (!slverr && data != 0)
@@ -1106,6 +1204,7 @@ module slaney_bnr_tb;
       else if (apb_setup_edge - release_edge > CoreStatusEdges + 1)
         report_error($sformatf("SYS_STATUS.core_in_reset still 1 %0d pclk cycles after rst_n rose", apb_setup_edge - release_edge));
     end
+    progress($sformatf("%0d core reads from the first pclk cycle after rst_n rose ended with apb_slverr", refused));
     reg_check(AddrPicSize, 32'h0, 32'hFFFF_FFFF);
     reg_check(AddrEstCtrl, EstCtrlReset, 32'hFFFF_FFFF);
     reg_check(AddrFiltCtrl, FiltCtrlReset, 32'hFFFF_FFFF);
@@ -1127,6 +1226,7 @@ module slaney_bnr_tb;
         if (with_read) begin
           apb_transfer(1'b0, AddrLastEst, '0, data, slverr, aborted);
           done_edge = pclk_edges;
+          progress($sformatf("core read waiting across the fall of rst_n: apb_slverr %0d, read data %08h", slverr, data));
           if (!slverr && done_edge > fall_edge + 1 && fall_edge >= 0)
             report_error("a core read that waited across the fall of rst_n ended without apb_slverr");
           if (slverr && data != 0)
@@ -1190,7 +1290,6 @@ module slaney_bnr_tb;
     check_idle_status(32'h0);
   endtask
 
-  //--------------------------------------------------------------------------------------------------------------------
   // Pulse presetn during an access, then access in the first cycle after it ends
   task automatic apb_reset_during(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input real delay_ns,
                                   output bit completed, output bit slverr);
@@ -1272,7 +1371,6 @@ module slaney_bnr_tb;
     check_idle_status(32'h0);
   endtask
 
-  //--------------------------------------------------------------------------------------------------------------------
   // reset_both
   task automatic test_reset_both();
     logic [31:0] data;
@@ -1347,25 +1445,35 @@ module slaney_bnr_tb;
     check_idle_status(32'h0);
   endtask
 
-  //--------------------------------------------------------------------------------------------------------------------
   // BIST helpers
   task automatic pulse_bist_start();
     @(posedge clk);
-    bist_start <= 1'b1;
+    #(PinDriveDelay * period_ns);
+    bist_start = 1'b1;
     wait_cycles(4);
-    bist_start <= 1'b0;
+    #(PinDriveDelay * period_ns);
+    bist_start = 1'b0;
+  endtask
+
+  task automatic set_bist_mode(input bit value);
+    @(posedge clk);
+    #(PinDriveDelay * period_ns);
+    bist_mode = value;
   endtask
 
   longint bist_start_cycle = -1;
   longint bist_done_cycle = -1;
   bit bist_done_before = 1'b0;
   bit bist_start_before = 1'b0;
+  longint bist_done_fall_cycle = -1;
 
   always @(posedge clk) begin : bist_monitor
     if (bist_start && !bist_start_before)
       bist_start_cycle = cycle;
     if (bist_done && !bist_done_before)
       bist_done_cycle = cycle;
+    if (!bist_done && bist_done_before)
+      bist_done_fall_cycle = cycle;
     bist_start_before = bist_start;
     bist_done_before = bist_done;
   end
@@ -1417,6 +1525,12 @@ module slaney_bnr_tb;
     logic [31:0] data;
     int cycles_pin;
     int cycles_register;
+    int register_delay;
+    int pin_delay;
+    longint target;
+    longint previous_setup;
+    bit slverr;
+    bit aborted;
     load_case(case_name == "" ? "mixed" : case_name);
     start_run();
     apply_settings();
@@ -1435,7 +1549,7 @@ module slaney_bnr_tb;
     progress("bist: starts during a picture");
     queue_pictures(1);
     wait_input_mbs(3);
-    bist_mode = 1'b1;
+    set_bist_mode(1'b1);
     wait_cycles(8);
     no_input_reason = "while bist_mode is high";
     expect_no_input = 1'b1;
@@ -1447,12 +1561,12 @@ module slaney_bnr_tb;
     reg_check(AddrStatus, 32'h1, 32'h0000_0009);
     reg_check(AddrBistStatus, 32'h0, 32'h0000_0005);
     expect_no_input = 1'b0;
-    bist_mode = 1'b0;
+    set_bist_mode(1'b0);
     wait_pictures("bist, picture with bist_mode raised");
 
     // Run by the pin, with the next picture waiting at the input
     progress("bist: run by bist_start");
-    bist_mode = 1'b1;
+    set_bist_mode(1'b1);
     wait_cycles(8);
     expect_no_input = 1'b1;
     queue_pictures(1);
@@ -1463,7 +1577,9 @@ module slaney_bnr_tb;
     // Run by the register
     progress("bist: run by BIST_CTRL");
     bist_done_cycle = -1;
+    wait_pclk(8);
     reg_write(AddrBistCtrl, 32'h1, 1'b0);
+    register_delay = int'(bist_done_fall_cycle - apb_setup_cycle);
     if (bist_done)
       report_error("bist_done still high after a start by BIST_CTRL");
     reg_write(AddrBistCtrl, 32'h1, 1'b1);
@@ -1476,7 +1592,13 @@ module slaney_bnr_tb;
 
     // A core reset stops a run
     progress("bist: core reset during a run");
-    reg_write(AddrBistCtrl, 32'h1, 1'b0);
+    pulse_bist_start();
+    wait_cycles(16);
+    pin_delay = int'(bist_done_fall_cycle - bist_start_cycle);
+    if (pin_delay < 0)
+      report_error("bist_done did not fall within 20 cycles of a bist_start edge");
+    progress($sformatf("bist_done falls %0d cycles after a BIST_CTRL write's setup, %0d after a bist_start edge",
+                       register_delay, pin_delay));
     wait_cycles(1000);
     if (bist_done)
       report_error("bist_done high during a run");
@@ -1495,12 +1617,51 @@ module slaney_bnr_tb;
     reg_check(AddrBistStatus, 32'h0, 32'h0000_0007);
     reg_check(AddrStatus, 32'h0, 32'h0000_0008);
 
+    // Aim a bist_start edge at the core cycle of a BIST_CTRL write, from the delays above, then three cycles before and
+    // after it. Each pair starts one run, and the write is refused only when the edge came first. The APB side idles
+    // before each write, since a write that follows an access at once waits for the previous handshake to close.
+    for (int offset = -3; offset <= 3; offset += 3) begin
+      progress($sformatf("bist: bist_start edge %0d cycles from a BIST_CTRL write", offset));
+      target = -1;
+      wait_pclk(8);
+      previous_setup = apb_setup_cycle;
+      fork
+        apb_transfer(1'b1, AddrBistCtrl, 32'h1, data, slverr, aborted);
+        begin
+          while (apb_setup_cycle == previous_setup)
+            @(posedge clk);
+          target = apb_setup_cycle + register_delay - pin_delay + offset;
+          while (cycle < target - 1)
+            @(posedge clk);
+          #(PinDriveDelay * period_ns);
+          bist_start = 1'b1;
+          wait_cycles(4);
+          #(PinDriveDelay * period_ns);
+          bist_start = 1'b0;
+        end
+      join
+      wait_bist_done("BIST run by both starts");
+      progress($sformatf("bist_start edge %0d cycles from the write's cycle, BIST_CTRL write apb_slverr %0d",
+                         bist_start_cycle - target + offset, slverr));
+      if (offset < 0 && !slverr)
+        report_error("a BIST_CTRL write after a bist_start edge had started a run ended without apb_slverr");
+      if (offset > 0 && slverr)
+        report_error("a BIST_CTRL write ended with apb_slverr, although it came before the bist_start edge");
+      reg_read(AddrBistCycles, data);
+      if (int'(data) > cycles_pin + 4 || int'(data) < cycles_pin - 4)
+        report_error($sformatf("BIST_CYCLES %0d after both starts, %0d after one", data, cycles_pin));
+      wait_cycles(50);
+      if (!bist_done)
+        report_error("a second run followed a bist_start edge and a BIST_CTRL write");
+      check_bist_pass();
+    end
+
     // DR-4: a full run, then leave bist_mode at once with a picture waiting, which must wait for the initialization
     progress("bist: run, then a picture right after it");
     apply_settings();
     reg_write(AddrBistCtrl, 32'h1, 1'b0);
     wait_bist_done("BIST run after a core reset");
-    bist_mode = 1'b0;
+    set_bist_mode(1'b0);
     expect_no_input = 1'b0;
     release_cycle = bist_done_cycle;
     check_bist_pass();
@@ -1543,7 +1704,7 @@ module slaney_bnr_tb;
       return;
     end
     start_run();
-    bist_mode = 1'b1;
+    set_bist_mode(1'b1);
     wait_cycles(4);
     progress($sformatf("bist_fault: stuck bit in %s, BIST_FAIL bit %0d expected", instance_text, expected_bit));
     bist_done_cycle = -1;
@@ -1585,7 +1746,6 @@ module slaney_bnr_tb;
     check_idle_status(32'h0);
   endtask
 
-  //--------------------------------------------------------------------------------------------------------------------
   // Run
   initial begin
     for (int i = 0; i < MaxBeats; i++)
@@ -1600,14 +1760,14 @@ module slaney_bnr_tb;
     void'($urandom(seed));
     case (test_name)
       "workload": watchdog_cycles = 60000;
-      "stress": watchdog_cycles = 80000;
+      "stress": watchdog_cycles = 100000;
       "wide": watchdog_cycles = 500000;
       "small": watchdog_cycles = 40000;
       "regs": watchdog_cycles = 60000;
-      "reset_core": watchdog_cycles = 80000;
+      "reset_core": watchdog_cycles = 120000;
       "reset_apb": watchdog_cycles = 60000;
       "reset_both": watchdog_cycles = 60000;
-      "bist": watchdog_cycles = 60000;
+      "bist": watchdog_cycles = 100000;
       "bist_fault": watchdog_cycles = 40000;
       "hist": watchdog_cycles = 40000;
       default: begin
