@@ -7,7 +7,11 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Hold the test pins in functional mode, which also selects pclk at the test clock multiplexer
-set_case_analysis 0 [get_ports {bist_mode scan_mode scan_en}]
+set_case_analysis 0 [get_ports {bist_mode scan_mode}]
+# Hold the scan enable off too, except in the flow's own timing
+if {![info exists ::scan_enable_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -44,6 +48,10 @@ set_input_delay {*}$core_side -min 0 [get_ports m_axis_tready]
 # BIST and scan pins, at the project's own budget
 set_input_delay {*}$core_side -max 500 [get_ports {bist_start scan_in[*]}]
 set_input_delay {*}$core_side -min 0 [get_ports {bist_start scan_in[*]}]
+if {[info exists ::scan_enable_free]} {
+  set_input_delay {*}$core_side -max 500 [get_ports scan_en]
+  set_input_delay {*}$core_side -min 0 [get_ports scan_en]
+}
 set_output_delay {*}$core_side -max 500 [get_ports {bist_done bist_fail scan_out[*]}]
 set_output_delay {*}$core_side -min 0 [get_ports {bist_done bist_fail scan_out[*]}]
 

@@ -249,26 +249,39 @@ def sinks(net):
     return [iterm for iterm in net.getITerms() if iterm.isInputSignal()] if net else []
 
 
-def chain_length(bterm):
-    net, length, seen = bterm.getNet(), 0, set()
-    while net is not None and net.getName() not in seen:
-        seen.add(net.getName())
-        if any(other.getName().startswith("scan_out") for other in net.getBTerms()):
-            return length
-        step = None
-        for iterm in sinks(net):
-            master = iterm.getInst().getMaster()
-            outputs = [other for other in iterm.getInst().getITerms() if other.isOutputSignal()]
+def follow(net):
+    """The next scan flip-flop or scan output reached from a net, through every branch of buffers and inverters."""
+    queue, seen = [net], set()
+    while queue:
+        current = queue.pop(0)
+        if current is None or current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        if any(other.getName().startswith("scan_out") for other in current.getBTerms()):
+            return "out", None
+        for iterm in sinks(current):
             if iterm.getMTerm().getName() == "SI":
-                length += 1
-                step = outputs
-                break
-            if re.match(r"(BUF|INV|HB)", master.getName()) and len(outputs) == 1:
-                step = outputs
-        if not step:
+                return "flop", iterm.getInst()
+        for iterm in sinks(current):
+            if re.match(r"(BUF|INV|HB)", iterm.getInst().getMaster().getName()):
+                queue.extend(other.getNet() for other in iterm.getInst().getITerms() if other.isOutputSignal())
+    return None, None
+
+
+def chain_length(bterm):
+    net, length, visited = bterm.getNet(), 0, set()
+    while True:
+        kind, inst = follow(net)
+        if kind == "out":
+            return length
+        if kind is None or inst.getName() in visited:
             return None
-        net = step[0].getNet()
-    return None
+        visited.add(inst.getName())
+        length += 1
+        outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
+        if len(outputs) != 1:
+            return None
+        net = outputs[0].getNet()
 
 
 print("Tracing scan chains", flush=True)

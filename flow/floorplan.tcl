@@ -10,10 +10,16 @@ proc on_track {value {direction floor}} {
   return [expr {[tcl::mathfunc::$direction $steps] * $pitch}]
 }
 
-# Measure the synthesized cells and macros
+# Measure the synthesized cells and macros. A flip-flop that scan swaps after this hook counts at its scan
+# twin's area, so that utilization stays at the target once the chains are in.
+set db [ord::get_db]
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^DFFHQN(x[123]_ASAP7_75t_[A-Z]+)$} [$master getName] -> variant] &&
+      ![string match {*_sync.*} [$inst getName]]} {
+    set master [$db findMaster SDFH$variant]
+  }
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 

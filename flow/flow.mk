@@ -13,16 +13,18 @@ export NUM_CORES ?= 8
 PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 SYNTH_DONT_USE := $(PLATFORM_DONT_USE) DFFHQx4_ASAP7* *_ASAP7_75t_SL
 
-PLACE_DONT_USE := $(PLATFORM_DONT_USE) DFFHQx4_ASAP7*
+# After synthesis the scan flip-flops that the swap brings in may be resized, so SDF is no longer barred
+PLACE_DONT_USE := $(filter-out SDF*,$(PLATFORM_DONT_USE)) DFFHQx4_ASAP7*
 
 # From the clock tree on, the weak xp gates stay barred letter by letter, which frees the HB delay cells (HB1xp67
 # to HB4xp67) for hold repair. With BUFx2 alone, repair stopped short of the hold of the macro inputs and the
 # register paths with RSZ-0064. They stay barred before the tree, where port buffering took HB3xp67 (112 ps).
-FLOW_DONT_USE := *x1p*_ASAP7* $(foreach letter,A I M N O X,$(letter)*xp*_ASAP7*) HAxp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+FLOW_DONT_USE := *x1p*_ASAP7* $(foreach letter,A I M N O X,$(letter)*xp*_ASAP7*) HAxp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
 # Sources that synthesis reads
 FLOW_RTL ?= $(addprefix $(FLOW_PROJECT)/,$(shell jq -r '.files[]' $(FLOW_PROJECT)/design.json 2>/dev/null))
-FLOW_SDC := $(FLOW_PROJECT)/constraints/func.sdc
+FLOW_SDC := $(FLOW_PROJECT)/constraints/flow.sdc
+FLOW_SDC_INPUTS := $(FLOW_SDC) $(FLOW_PROJECT)/constraints/func.sdc
 
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_WORK) VERILOG_FILES="$(FLOW_RTL)"
@@ -33,17 +35,17 @@ FLOW_STAGE = $(FLOW_PROJECT)/flow/stage.sh $(FLOW_STAMPS) $(FLOW_CONFIG)
 # Run a stage when its stamp, the hash of its inputs, differs
 synth:
 	@$(FLOW_STAGE) synth "" $(FLOW_RESULTS)/1_synth.odb Synthesis \
-		$(FLOW_RTL) $(FLOW_SDC) -- \
+		$(FLOW_RTL) $(FLOW_SDC_INPUTS) -- \
 		$(FLOW_ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
 
 floorplan: synth
 	@$(FLOW_STAGE) floorplan synth $(FLOW_RESULTS)/2_floorplan.odb Floorplan \
-		$(FLOW_PROJECT)/flow/floorplan.tcl $(FLOW_PROJECT)/flow/pdn.tcl -- \
+		$(FLOW_PROJECT)/flow/floorplan.tcl $(FLOW_PROJECT)/flow/pdn.tcl $(FLOW_PROJECT)/flow/scan.tcl -- \
 		$(FLOW_ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-floorplan
 
 gplace: floorplan
 	@$(FLOW_STAGE) gplace floorplan $(FLOW_RESULTS)/3_3_place_gp.odb Placement \
-		$(FLOW_PROJECT)/flow/place.tcl $(FLOW_PROJECT)/flow/pins.tcl $(FLOW_PROJECT)/flow/supply.tcl -- \
+		$(FLOW_PROJECT)/flow/place.tcl $(FLOW_PROJECT)/flow/pins.tcl $(FLOW_PROJECT)/flow/supply.tcl $(FLOW_PROJECT)/flow/scan.tcl -- \
 		$(FLOW_ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place: gplace

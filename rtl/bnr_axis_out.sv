@@ -45,11 +45,22 @@ module bnr_axis_out (
     end
   end
 
+  // Reset the framing bits, since they are control outputs
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      {m_axis_tlast, m_axis_tuser} <= 2'b00;
+    end else if (from_fifo) begin
+      {m_axis_tlast, m_axis_tuser} <= entry[read_pointer][33:32];
+    end else if (bypass) begin
+      {m_axis_tlast, m_axis_tuser} <= {beat_last, beat_user};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (from_fifo) begin
-      {m_axis_tlast, m_axis_tuser, m_axis_tdata} <= entry[read_pointer];
+      m_axis_tdata <= entry[read_pointer][31:0];
     end else if (bypass) begin
-      {m_axis_tlast, m_axis_tuser, m_axis_tdata} <= {beat_last, beat_user, beat_data};
+      m_axis_tdata <= beat_data;
     end
   end
 

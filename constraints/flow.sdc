@@ -1,0 +1,6 @@
+# Slaney-BNR flow constraints
+
+# Time the functional mode with the scan enable left free, so that the flow buffers its net and repairs the hold
+# of the shift paths. The sign-off modes hold it by case analysis.
+set ::scan_enable_free 1
+source [file join [file dirname [info script]] func.sdc]
