@@ -29,7 +29,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
 
 bench-mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/mutants
 
 # Workload at the largest scorer count
 test-scorers:
@@ -48,4 +48,9 @@ handoff: final
 		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RESULTS=$(FLOW_RESULTS) PROJECT_DIR=$(CURDIR) \
 		openroad -no_splash -exit flow/handoff.tcl || exit 1; \
 	done
-	cp build/slaney_bnr/scan_chains.txt $(HANDOFF_DIR)/ 2>/dev/null || { echo "handoff: no scan chain description"; exit 1; }
+	SCAN_DATABASE=$(FLOW_RESULTS)/6_final.odb SCAN_DESCRIPTION=$(HANDOFF_DIR)/scan_chains.txt \
+		openroad -no_init -no_splash -exit flow/scan_chains.tcl
+
+# Rebuild to GDS, then run the sign-off command and the project's own checks
+signoff: handoff
+	FLOW_RESULTS=$(FLOW_RESULTS) JOBS=$(JOBS) scripts/signoff.sh

@@ -76,7 +76,7 @@
       "+test=reset_both +seed=7",
       "+test=bist",
       "+test=bist_fault +stuck=u_hist_bank2:17:1",
-      "+test=bist_fault +stuck=u_lbuf_c1:200:0",
+      "+test=bist_fault +stuck=u_lbuf_c1:200:0,u_hist_bank2:40:0,u_dct_bank0:2:0,u_dly_bank1:63:1",
       "+test=hist"
     ]
   },

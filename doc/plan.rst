@@ -285,3 +285,37 @@ Power grid
 
 Signals route on M1 to M7 only. The vias between the M6 and M7 straps and between M8 and M9 use the cut pitches
 that the kit's spacing rules need.
+
+Clock tree
+~~~~~~~~~~
+
+The root of the tree sits at the north mouth of the westernmost line-buffer channel, next to the ``clk`` pin and
+near the middle of the core. Port registers are timed against the mean clock arrival at the registers, so the tree
+is balanced over all registers, with the clock-gated arrays on branches of their own.
+
+Each macro's clock pin is driven from a branch of its own that arrives before the flip-flops feeding the macro. The
+macros need 50 ps of setup and 50 ps of hold on every input, derated by 10% because the kit gives them a typical
+view only, and their read data leaves 218 ps (240 ps derated) after the clock. The lead L of the macro clock over
+the wrapper flip-flops is sized at the fast corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Without the lead
+     - With a lead L
+   * - Hold at a macro input: clock-to-output of the wrapper flip-flop and the short wire (about 30 ps) against
+       55 ps of hold and 8 ps of uncertainty
+     - -33 ps
+     - L - 33 ps
+   * - Setup at a macro input (slow corner): the same path (about 150 ps) against 1,000 ps less 55 ps of setup and
+       30 ps of uncertainty
+     - +765 ps
+     - 765 ps - L
+   * - Read data to the next flip-flop (slow corner): 240 ps of access, then the bank select and the wire
+     - budget 730 ps
+     - budget 730 ps + L
+
+A lead of 60 to 80 ps at the fast corner leaves 27 to 47 ps of hold margin on about 2,900 macro inputs, which would
+otherwise each need a hold buffer, and gives the same time back to the read paths. ``flow/cts.tcl`` hangs each macro
+clock pin on the level of the register tree that gives that lead.

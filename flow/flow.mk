@@ -79,5 +79,5 @@ CLOCK_REPORT_SPEF ?=
 clock-report:
 	SLOW_LIB_FILES="$$($(FLOW_ORFS) print-SLOW_LIB_FILES | sed 's/^[^:]*: *//')" \
 	FAST_LIB_FILES="$$($(FLOW_ORFS) print-FAST_LIB_FILES | sed 's/^[^:]*: *//')" \
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB) CLOCK_REPORT_SDC=$(FLOW_SDC) \
+	PROJECT_DIR=$(FLOW_PROJECT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB) CLOCK_REPORT_SDC=$(FLOW_SDC) \
 	CLOCK_REPORT_SPEF=$(CLOCK_REPORT_SPEF) openroad -exit -no_splash -threads $(NUM_CORES) $(FLOW_PROJECT)/flow/clock_report.tcl

@@ -1675,42 +1675,57 @@ module slaney_bnr_tb;
   // bist_fault
   task automatic test_bist_fault();
     string stuck;
+    string entry;
     string instance_text;
     string names [16];
-    int expected_bit;
+    logic [31:0] expected_fail;
+    int entry_start;
     int colon;
+    int found;
     logic [31:0] cycles_read;
     names = '{"u_lbuf_y0", "u_lbuf_y1", "u_lbuf_y2", "u_lbuf_c0", "u_lbuf_c1", "u_lbuf_c2",
               "u_dct_bank0", "u_dct_bank1", "u_dct_bank2", "u_dct_bank3",
               "u_hist_bank0", "u_hist_bank1", "u_hist_bank2", "u_hist_bank3", "u_dly_bank0", "u_dly_bank1"};
     stuck = "";
     if (!$value$plusargs("stuck=%s", stuck)) begin
-      report_error("bist_fault needs +stuck=<instance>:<bit>:<value>");
+      report_error("bist_fault needs +stuck=<instance>:<bit>:<value>[,<instance>:<bit>:<value>...]");
       finish_run();
       return;
     end
-    colon = stuck.len();
-    for (int i = stuck.len() - 1; i >= 0; i--)
-      if (stuck[i] == ":")
-        colon = i;
-    instance_text = stuck.substr(0, colon - 1);
-    expected_bit = -1;
-    for (int i = 0; i < 16; i++)
-      if (names[i] == instance_text)
-        expected_bit = i;
-    if (expected_bit < 0) begin
-      report_error($sformatf("+stuck names %s, which is no macro instance", instance_text));
-      finish_run();
-      return;
+
+    // Expect the BIST_FAIL bit of every macro that an entry names
+    expected_fail = '0;
+    entry_start = 0;
+    for (int e = 0; e <= stuck.len(); e++) begin
+      if (e == stuck.len() || stuck[e] == ",") begin
+        entry = stuck.substr(entry_start, e - 1);
+        entry_start = e + 1;
+        colon = entry.len();
+        for (int i = entry.len() - 1; i >= 0; i--)
+          if (entry[i] == ":")
+            colon = i;
+        instance_text = entry.substr(0, colon - 1);
+        found = -1;
+        for (int i = 0; i < 16; i++)
+          if (names[i] == instance_text)
+            found = i;
+        if (found < 0) begin
+          report_error($sformatf("+stuck names %s, which is no macro instance", instance_text));
+          finish_run();
+          return;
+        end
+        expected_fail[found] = 1'b1;
+      end
     end
+
     start_run();
     set_bist_mode(1'b1);
     wait_cycles(4);
-    progress($sformatf("bist_fault: stuck bit in %s, BIST_FAIL bit %0d expected", instance_text, expected_bit));
+    progress($sformatf("bist_fault: stuck bits %s, BIST_FAIL %04h expected", stuck, expected_fail));
     bist_done_cycle = -1;
     pulse_bist_start();
-    wait_bist_done("BIST run with a stuck bit");
-    reg_check(AddrBistFail, 32'(1) << expected_bit, 32'hFFFF_FFFF);
+    wait_bist_done("BIST run with stuck bits");
+    reg_check(AddrBistFail, expected_fail, 32'hFFFF_FFFF);
     reg_check(AddrBistStatus, 32'h3, 32'hFFFF_FFFF);
     reg_read(AddrBistCycles, cycles_read);
     if (!bist_done || !bist_fail)

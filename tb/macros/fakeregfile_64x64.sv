@@ -17,10 +17,13 @@ module fakeregfile_64x64 (
 
   logic [BITS-1:0] mem [0:WORDS-1];
   logic [BITS-1:0] word;
-  logic            stuck_on;
+  logic [BITS-1:0] stuck_mask;
+  logic [BITS-1:0] stuck_ones;
   int              stuck_bit;
   logic            stuck_value;
+  logic            stuck_here;
   string           plusarg;
+  string           entry;
   string           own_name;
   string           instance_text;
   string           bit_text;
@@ -28,53 +31,70 @@ module fakeregfile_64x64 (
   string           next_char;
   string           digits;
   logic            name_continues;
+  int              entry_start;
   int              first_colon;
   int              second_colon;
 
-  // Plant a stuck read bit when +stuck=<instance>:<bit>:<value> names this macro
+  // Plant a stuck read bit for each entry of +stuck=<instance>:<bit>:<value>[,<instance>:<bit>:<value>...] that
+  // names this macro
   initial begin
-    stuck_on = 1'b0;
-    stuck_bit = 0;
-    stuck_value = 1'b0;
+    stuck_mask = '0;
+    stuck_ones = '0;
     own_name = $sformatf("%m");
     digits = "0123456789";
     if ($value$plusargs("stuck=%s", plusarg)) begin
-      first_colon = -1;
-      second_colon = -1;
-      for (int i = 0; i < plusarg.len(); i++) begin
-        if (plusarg.substr(i, i) == ":") begin
-          first_colon = second_colon;
-          second_colon = i;
-        end
-      end
-      if (first_colon > 0) begin
-        instance_text = plusarg.substr(0, first_colon - 1);
-        bit_text = plusarg.substr(first_colon + 1, second_colon - 1);
-        value_text = plusarg.substr(second_colon + 1, plusarg.len() - 1);
-        for (int i = 0; i + instance_text.len() <= own_name.len(); i++) begin
-          if (own_name.substr(i, i + instance_text.len() - 1) == instance_text) begin
-            next_char = ".";
-            if (i + instance_text.len() < own_name.len()) begin
-              next_char = own_name.substr(i + instance_text.len(), i + instance_text.len());
-            end
-            name_continues = 1'b0;
-            for (int j = 0; j < 10; j++) begin
-              if (next_char == digits.substr(j, j)) begin
-                name_continues = 1'b1;
-              end
-            end
-            if (!name_continues) begin
-              stuck_on = 1'b1;
+      entry_start = 0;
+      for (int e = 0; e <= plusarg.len(); e++) begin
+        if (e == plusarg.len() || plusarg.substr(e, e) == ",") begin
+          entry = plusarg.substr(entry_start, e - 1);
+          entry_start = e + 1;
+
+          // Split the entry at its last two colons
+          first_colon = -1;
+          second_colon = -1;
+          for (int i = 0; i < entry.len(); i++) begin
+            if (entry.substr(i, i) == ":") begin
+              first_colon = second_colon;
+              second_colon = i;
             end
           end
+          if (first_colon > 0) begin
+            instance_text = entry.substr(0, first_colon - 1);
+            bit_text = entry.substr(first_colon + 1, second_colon - 1);
+            value_text = entry.substr(second_colon + 1, entry.len() - 1);
+
+            // Match the instance name, which must not continue with a digit
+            stuck_here = 1'b0;
+            for (int i = 0; i + instance_text.len() <= own_name.len(); i++) begin
+              if (own_name.substr(i, i + instance_text.len() - 1) == instance_text) begin
+                next_char = ".";
+                if (i + instance_text.len() < own_name.len()) begin
+                  next_char = own_name.substr(i + instance_text.len(), i + instance_text.len());
+                end
+                name_continues = 1'b0;
+                for (int j = 0; j < 10; j++) begin
+                  if (next_char == digits.substr(j, j)) begin
+                    name_continues = 1'b1;
+                  end
+                end
+                if (!name_continues) begin
+                  stuck_here = 1'b1;
+                end
+              end
+            end
+            stuck_bit = bit_text.atoi();
+            stuck_value = (value_text.atoi() != 0);
+            if (stuck_here && (stuck_bit < 0 || stuck_bit >= BITS)) begin
+              $display("%s: bit %0d of +stuck=%s is outside the word", own_name, stuck_bit, plusarg);
+            end else if (stuck_here) begin
+              stuck_mask[stuck_bit] = 1'b1;
+              stuck_ones[stuck_bit] = stuck_value;
+              $display("%s: read bit %0d stuck at %0d", own_name, stuck_bit, stuck_value);
+            end
+          end else begin
+            $display("%s: cannot parse %s in +stuck=%s", own_name, entry, plusarg);
+          end
         end
-        stuck_bit = bit_text.atoi();
-        stuck_value = (value_text.atoi() != 0);
-        if (stuck_on) begin
-          $display("%s: read bit %0d stuck at %0d", own_name, stuck_bit, stuck_value);
-        end
-      end else begin
-        $display("%s: cannot parse +stuck=%s", own_name, plusarg);
       end
     end
   end
@@ -96,9 +116,7 @@ module fakeregfile_64x64 (
       rdata_out <= 'x;
     end else if (ren_in) begin
       word = mem[raddr_in];
-      if (stuck_on) begin
-        word[stuck_bit] = stuck_value;
-      end
+      word = (word & ~stuck_mask) | (stuck_ones & stuck_mask);
       rdata_out <= word;
     end
   end
