@@ -48,10 +48,6 @@ set_input_delay {*}$core_side -min 0 [get_ports m_axis_tready]
 # BIST and scan pins, at the project's own budget
 set_input_delay {*}$core_side -max 500 [get_ports {bist_start scan_in[*]}]
 set_input_delay {*}$core_side -min 0 [get_ports {bist_start scan_in[*]}]
-if {[info exists ::scan_enable_free]} {
-  set_input_delay {*}$core_side -max 500 [get_ports scan_en]
-  set_input_delay {*}$core_side -min 0 [get_ports scan_en]
-}
 set_output_delay {*}$core_side -max 500 [get_ports {bist_done bist_fail scan_out[*]}]
 set_output_delay {*}$core_side -min 0 [get_ports {bist_done bist_fail scan_out[*]}]
 

@@ -86,27 +86,34 @@ foreach key [lsort [dict keys $times]] {
     [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $high [expr {$high - $low}]]
 }
 
-# Collect the flip-flops that drive a macro's inputs, directly or through one gate
+# Collect the flip-flops that drive a macro's inputs through at most three gates or buffers
 proc feeding_flops {macro} {
   set flops {}
+  set seen {}
+  set front {}
   foreach iterm [$macro getITerms] {
-    if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
-    if {[set driver [$net getFirstOutput]] eq "NULL"} continue
-    set stage [list [$driver getInst]]
-    if {![[[$driver getInst] getMaster] isSequential]} {
-      set stage {}
-      foreach input [[$driver getInst] getITerms] {
-        if {![$input isInputSignal] || [set net [$input getNet]] eq "NULL"} continue
-        if {[set before [$net getFirstOutput]] ne "NULL"} {
-          lappend stage [$before getInst]
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend front $iterm
+    }
+  }
+  for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+    set next {}
+    foreach iterm $front {
+      if {[set net [$iterm getNet]] eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+      set inst [$driver getInst]
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      if {[[$inst getMaster] isSequential]} {
+        dict set flops [$inst getName] $inst
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend next $input
         }
       }
     }
-    foreach inst $stage {
-      if {[[$inst getMaster] isSequential]} {
-        dict set flops [$inst getName] $inst
-      }
-    }
+    set front $next
   }
   return [dict values $flops]
 }

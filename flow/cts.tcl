@@ -39,22 +39,25 @@ proc clock_arrival {iterm corner} {
   return [expr {1e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
 }
 
-# Collect the flip-flops that drive a macro's inputs, directly or through one gate
+# Collect the flip-flops that drive a macro's inputs through at most three gates or buffers
 proc feeding_flops {macro} {
   set flops {}
-  foreach iterm [signal_inputs $macro] {
-    if {[set net [$iterm getNet]] eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} continue
-    set inst [$driver getInst]
-    if {[[$inst getMaster] isSequential]} {
-      dict set flops [$inst getName] $inst
-      continue
-    }
-    foreach input [signal_inputs $inst] {
-      if {[set net [$input getNet]] eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} continue
-      if {[[[$driver getInst] getMaster] isSequential]} {
-        dict set flops [[$driver getInst] getName] [$driver getInst]
+  set seen {}
+  set front [signal_inputs $macro]
+  for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+    set next {}
+    foreach iterm $front {
+      if {[set net [$iterm getNet]] eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+      set inst [$driver getInst]
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      if {[[$inst getMaster] isSequential]} {
+        dict set flops [$inst getName] $inst
+      } else {
+        lappend next {*}[signal_inputs $inst]
       }
     }
+    set front $next
   }
   return [dict values $flops]
 }
@@ -104,6 +107,84 @@ proc hang_branch {name level} {
   }
   $input connect [[lindex [dict get $::macro_branches $name drivers] $level] getNet]
   dict set ::macro_branches $name level $level
+}
+
+# Find the clock gate above a register, or nothing for a register on the free tree
+proc clock_gate_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set inputs [signal_inputs $inst]
+    if {[llength $inputs] != 1} break
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+# Measure the mean fast-corner arrival of the gated and of the free registers of clk
+proc gated_and_free {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set gated {}
+  set free {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    set pin [clock_pin $inst]
+    if {[$pin getNet] eq "NULL" || [catch {clock_arrival $pin fast} arrival]} continue
+    if {[clock_gate_above $pin] ne ""} {
+      lappend gated $arrival
+    } else {
+      lappend free $arrival
+    }
+  }
+  return [list [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}] [llength $gated] \
+    [expr {[tcl::mathop::+ {*}$free] / [llength $free]}] [llength $free]]
+}
+
+# Delay the tree of the clock gates by a chain of buffers at its root, so that the gated registers arrive with the
+# free ones. The tree builder balances them only coarsely, and left the gated registers about 50 ps early at the
+# fast corner, which gave thousands of hold buffers on the paths from the line and filter registers.
+set_propagated_clock [all_clocks]
+set roots {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set drivers [tree_drivers [clock_pin $inst]]
+    if {[llength $drivers]} {
+      dict incr roots [[[lindex $drivers end] getInst] getName]
+    }
+  }
+}
+if {[dict size $roots]} {
+  set gate_root [$block findInst [lindex [lsort -integer -stride 2 -index 1 -decreasing $roots] 0]]
+  set chain_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  lassign [gated_and_free] gated_mean gated_count free_mean free_count
+  puts [format "Clock tree: %d gated registers at %.1f ps, %d free at %.1f ps, fast corner" \
+    $gated_count $gated_mean $free_count $free_mean]
+  set chain_count [expr {int(round(($free_mean - $gated_mean) / 14.0))}]
+  set input [lindex [signal_inputs $gate_root] 0]
+  set root_net [$input getNet]
+  lassign [$gate_root getLocation] x y
+  for {set i 0} {$i < $chain_count} {incr i} {
+    set buffer [odb::dbInst_create $block $chain_master gate_delay_$i]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block gate_delay_net_$i]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $net
+    set root_net $net
+  }
+  if {$chain_count > 0} {
+    $input disconnect
+    $input connect $root_net
+    lassign [gated_and_free] gated_mean gated_count free_mean free_count
+    puts [format "Clock tree: %d buffers ahead of %s, gated registers now at %.1f ps, free at %.1f ps" \
+      $chain_count [$gate_root getName] $gated_mean $free_mean]
+  }
 }
 
 # Give each macro its own branch: a buffer beside its clock pins, driven from the level of the tree above its
