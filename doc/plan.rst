@@ -107,6 +107,38 @@ lines), at cycle 324, within the limit of 336. The loop through the delay buffer
 (MB m+4 at 384) would stall the input, and five slots (480) leave 72 cycles of margin. The five slots use 240 of the
 256 words of the two delay banks.
 
+Size
+~~~~
+
+The plan put the block at about 50,000 standard cells. The first synthesis counted 79,889 cells, and after the
+estimator's window was held as bin totals, 74,264 (run r02). The counts by unit, from separate syntheses of each
+unit, show where the plan's estimates were low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Plan estimate
+     - Synthesized
+   * - Pixel path (input, delay buffer, filters, line-buffer control, output)
+     - 9,500
+     - 22,365
+   * - DCT row and column, normalization
+     - 13,000
+     - 18,000 to 24,000
+   * - Estimator and histogram
+     - 10,000
+     - 7,300
+   * - Macro wrappers (input flip-flops, BIST multiplexers and comparators)
+     - part of 6,000
+     - about 10,000
+
+The staging lines of the filters, the line-buffer pair registers and the wrappers' 256-bit input registers hold most
+of the 15,000 flip-flops, and every flip-flop drives an inverter, since the scan flip-flops have only a QN output.
+``SCORERS`` moves the count by about 250 cells a scorer, so no value within 8 to 12 brings the block near 50,000.
+Eight scorers are used, the smallest count that meets the latency limit, which six (339 cycles) and seven (337
+cycles) miss.
+
 Memories
 --------
 
