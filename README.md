@@ -12,11 +12,40 @@ The design is **not signed off**. The status below says what is closed and what 
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures come from the bench through `signoff` (commit named in the table), and from the flow runs recorded in
+`runs/`. Timing before routing uses estimated parasitics, and every macro has a typical-only timing view, so the
+timing figures are estimates until a routed run is extracted.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS -11.5 ps after global placement (estimate) | run r02 |
+| Throughput | one MB per 96 cycles | 96 cycles | bench `workload`, commit d1a9cb4 |
+| Latency | at most 336 cycles | 323 cycles | bench `workload`, commit d1a9cb4 |
+| Memory BIST | at most 25,000 cycles | 5,128 cycles | bench `bist`, commit d1a9cb4 |
+| Size | about 50,000 cells | 74,264 cells after synthesis | run r02 |
+| Utilization | 54% at the floorplan | 54.08% | floorplan check, run r03 |
+| Outline | 3:1, long axis east-west | 412.29 x 137.43 um core, 3.000:1 | floorplan check, run r03 |
+| Scan | 16 chains within 10% | 16 chains of 938 and 939 flip-flops | floorplan check, run r03 |
+| SLVT share | at most 32% | 0% after synthesis | `flow/check_design.py`, run r03 |
+| Static IR drop | at most 3% per rail | not yet measured | |
+| Signals M1 to M7, power M8 and M9 | | M7 routing limit, supply pins on M9 | floorplan check, run r03 |
+| Coverage | 90% of lines and branches | 99.8% lines, 98.9% branches | `signoff --only coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants` |
 
 ## Status
 
-STATUS_TEXT
+Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the design review (`doc/design_review.rst`),
+the reference model and its vectors, the RTL of every unit at full size, the self-checking bench (12 runs, all
+passing), the constraints of the three modes, the flow through global placement with scan stitched, and CI.
+`signoff run --only lock,design,bench,coverage,mutants` passes, and `signoff --early` on the placed database
+passes its constraint and tap checks.
+
+Open:
+
+- The block is 74,264 cells after synthesis against the planned 50,000 (`doc/plan.rst`, section Size).
+- The first passes to GDS and the full sign-off run are in progress; `signoff/pending` lists every miss that is
+  known, with its figure.
+- Four mutants survive; each changes no output that the specification defines (`tb/README.rst` lists them).
 
 ## Using the repository
 
