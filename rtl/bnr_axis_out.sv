@@ -46,11 +46,15 @@ module bnr_axis_out (
   end
 
   // Reset the framing bits, since they are control outputs
+  logic [33:0] head;
+
+  assign head = entry[read_pointer];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       {m_axis_tlast, m_axis_tuser} <= 2'b00;
     end else if (from_fifo) begin
-      {m_axis_tlast, m_axis_tuser} <= entry[read_pointer][33:32];
+      {m_axis_tlast, m_axis_tuser} <= head[33:32];
     end else if (bypass) begin
       {m_axis_tlast, m_axis_tuser} <= {beat_last, beat_user};
     end
@@ -58,7 +62,7 @@ module bnr_axis_out (
 
   always_ff @(posedge clk) begin
     if (from_fifo) begin
-      m_axis_tdata <= entry[read_pointer][31:0];
+      m_axis_tdata <= head[31:0];
     end else if (bypass) begin
       m_axis_tdata <= beat_data;
     end
