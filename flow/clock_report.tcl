@@ -15,9 +15,9 @@ read_sdc $::env(CLOCK_REPORT_SDC)
 
 # Annotate the parasitics that sign-off extracted, or estimate them from placement where none are given
 set_propagated_clock [all_clocks]
-if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
+if {[info exists ::env(CLOCK_REPORT_SPEF_SLOW)] && $::env(CLOCK_REPORT_SPEF_SLOW) ne ""} {
   foreach corner {slow fast} {
-    set file [string map [list CORNER $corner] $::env(CLOCK_REPORT_SPEF)]
+    set file $::env(CLOCK_REPORT_SPEF_[string toupper $corner])
     puts "Clock report: reading $file for the $corner corner"
     read_spef -corner $corner $file
   }

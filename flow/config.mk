@@ -53,3 +53,9 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
 
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl
+
+# Routing
+# Skip antenna repair, since the kit has no antenna rules and no diode cell. On the scan netlist the repair after
+# global route ran 25 minutes without a result.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
