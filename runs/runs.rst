@@ -41,3 +41,36 @@ without fill, tap or decap. A record of each run that decided something sits bes
      - 0.19 (placer)
      - not run
      - ``r02_registered_inputs.rst``
+   * - r03
+     - 4529b32
+     - GDS and full sign-off
+     - 82,624
+     - 11,426
+     - -75.0 (sign-off)
+     - -3,620 (sign-off)
+     - -11.5 (FF), -425 (shift)
+     - 0
+     - 0
+     - ``r03_first_gds.rst``
+   * - r04
+     - 400d5a9
+     - global route
+     - 73,118 (placed)
+     - 11,320 (placed)
+     - +0.12
+     - 0
+     - met, 15 ps margin
+     - 0
+     - not run
+     - ``r04_balanced_tree.rst``
+   * - r05
+     - 8ba75d6
+     - global route, detailed route running
+     - 86,190 with taps
+     - see record
+     - -40.7
+     - -4,799
+     - met after repair
+     - 0
+     - not run
+     - ``r05_scan_enable.rst``

@@ -6,46 +6,53 @@ DCT coefficients, filters every 8x8 block edge with a strength chosen from that 
 returns the filtered pictures on a second AXI4-Stream. It is one flat ASAP7 block at 1.0 GHz with 16 SRAM macros,
 memory BIST and 16 scan chains, configured over APB.
 
-![Placed block](doc/layout.png)
+![Routed block, run r03: macros dark, registers coloured by unit, other cells grey](doc/layout.png)
 
 The design is **not signed off**. The status below says what is closed and what is open.
 
 ## Targets and results
 
-Figures come from the bench through `signoff` (commit named in the table), and from the flow runs recorded in
-`runs/`. Timing before routing uses estimated parasitics, and every macro has a typical-only timing view, so the
-timing figures are estimates until a routed run is extracted.
+Figures come from the bench through `signoff`, from the flow runs recorded in `runs/`, and from the one full
+sign-off run so far (run r03, built from commit 4529b32, routed and extracted). Every macro has a typical-only
+timing and power view, so timing, power and IR figures are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | setup WNS -11.5 ps after global placement (estimate) | run r02 |
-| Throughput | one MB per 96 cycles | 96 cycles | bench `workload`, commit d1a9cb4 |
-| Latency | at most 336 cycles | 323 cycles | bench `workload`, commit d1a9cb4 |
-| Memory BIST | at most 25,000 cycles | 5,128 cycles | bench `bist`, commit d1a9cb4 |
-| Size | about 50,000 cells | 74,264 cells after synthesis | run r02 |
-| Utilization | 54% at the floorplan | 54.08% | floorplan check, run r03 |
-| Outline | 3:1, long axis east-west | 412.29 x 137.43 um core, 3.000:1 | floorplan check, run r03 |
-| Scan | 16 chains within 10% | 16 chains of 938 and 939 flip-flops | floorplan check, run r03 |
-| SLVT share | at most 32% | 0% after synthesis | `flow/check_design.py`, run r03 |
-| Static IR drop | at most 3% per rail | not yet measured | |
-| Signals M1 to M7, power M8 and M9 | | M7 routing limit, supply pins on M9 | floorplan check, run r03 |
-| Coverage | 90% of lines and branches | 99.8% lines, 98.9% branches | `signoff --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants` |
+| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C | -75.0 ps on 83 endpoints (estimate) | sign-off, run r03 |
+| Core clock, setup | | -40.7 ps at global route (estimate) | flow, run r05 |
+| Hold | SS and FF | -11.5 ps at FF in `func`, -425 ps in `shift` (estimate) | sign-off, run r03 |
+| Throughput | one MB per 96 cycles | 96 cycles | bench `workload`, commit 8ba75d6 |
+| Latency | at most 336 cycles | 323 cycles | bench `workload`, commit 8ba75d6 |
+| Memory BIST | at most 25,000 cycles | 5,128 cycles | bench `bist`, commit 8ba75d6 |
+| Size | about 50,000 cells | 74,328 cells after synthesis, 82,624 placed | sign-off, run r03 |
+| Utilization | 54% at the floorplan | 54.08% | floorplan check, run r05 |
+| Outline | 3:1, long axis east-west | 412.29 x 137.43 um core, 3.000:1 | floorplan check, run r05 |
+| Scan | 16 chains within 10% | 16 chains of 938 and 939 flip-flops | floorplan check, run r05 |
+| SLVT share | at most 32% | 0% after synthesis | `flow/check_design.py`, run r05 |
+| Static IR drop | at most 3% per rail | VDD 4.95%, VSS 3.89% (estimate) | sign-off, run r03 |
+| Power | | 137.1 mW at the workload, 107.7 mW of it in macros (estimate) | sign-off, run r03 |
+| Signals M1 to M7, power M8 and M9 | | no signal above M7, supply pins on M9 | floorplan check, run r05 |
+| DRC, LVS, routing | clean | 0 markers, LVS clean, 0 router violations | sign-off, run r03 |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.0% branches | sign-off, run r03 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | sign-off, run r03 |
 
 ## Status
 
-Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the design review (`doc/design_review.rst`),
-the reference model and its vectors, the RTL of every unit at full size, the self-checking bench (12 runs, all
-passing), the constraints of the three modes, the flow through global placement with scan stitched, and CI.
-`signoff run --only lock,design,bench,coverage,mutants` passes, and `signoff --early` on the placed database
-passes its constraint and tap checks.
+Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the design review (`doc/design_review.rst`), the
+reference model and its vectors, the RTL of every unit at full size, the self-checking bench (12 runs, all passing),
+the constraints of the three modes, the flow to GDS with scan stitched, the project's own checks, and CI.
+`signoff run --only lock,design,bench,coverage,mutants` passes, and `signoff --early` on the placed database passes
+its constraint and tap checks.
 
-Open:
+Open, each with its figure in `signoff/pending`:
 
-- The block is 74,264 cells after synthesis against the planned 50,000 (`doc/plan.rst`, section Size).
-- The first passes to GDS and the full sign-off run are in progress; `signoff/pending` lists every miss that is
-  known, with its figure.
-- Four mutants survive; each changes no output that the specification defines (`tb/README.rst` lists them).
+- Timing is not closed: setup, hold (worst in `shift`), slew on the test-pin nets and port skew at the core reset
+  synchronizer, from run r03. Run r05 carries the fixes for the clock-gate balance and the scan-enable buffering.
+- Static IR drop is over 3% at the histogram and DCT banks.
+- The block is 74,328 cells after synthesis against the planned 50,000 (`doc/plan.rst`, section Size). The locked
+  sign-off limits plan 100,000 cells, twice the requirements' figure.
+- RTL freeze is not declared, so the outline in `doc/plan.rst` still follows the netlist.
+- Four mutants survive; each changes no output that the specification defines (`tb/README.rst`).
 
 ## Using the repository
 
