@@ -1,8 +1,8 @@
 r05: the scan enable buffered, the core sized for scan
 ======================================================
 
-The flow was run from commit 8ba75d6 (with the RTL of b21eb85, which differs only in how the output queue's head
-word is named): the output framing bits reset, the flow timed from ``constraints/flow.sdc`` with ``scan_en`` free and
+The flow was run from the tree of commit eb850d3 (commit b21eb85 later names the output queue's head word for
+Icarus, with the same logic, and 8ba75d6 skips antenna repair): the output framing bits reset, the flow timed from ``constraints/flow.sdc`` with ``scan_en`` free and
 without a port delay, the core sized with each flip-flop at its scan twin's area, and scan flip-flops free to be
 resized.
 

@@ -64,7 +64,7 @@ without fill, tap or decap. A record of each run that decided something sits bes
      - not run
      - ``r04_balanced_tree.rst``
    * - r05
-     - 8ba75d6
+     - eb850d3
      - global route, detailed route running
      - 86,190 with taps
      - see record

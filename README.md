@@ -19,7 +19,7 @@ timing and power view, so timing, power and IR figures are estimates.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C | -75.0 ps on 83 endpoints (estimate) | sign-off, run r03 |
-| Core clock, setup | | -40.7 ps at global route (estimate) | flow, run r05 |
+| Core clock, setup | | -40.7 ps at global route (estimate) | flow, run r05 (eb850d3) |
 | Hold | SS and FF | -11.5 ps at FF in `func`, -425 ps in `shift` (estimate) | sign-off, run r03 |
 | Throughput | one MB per 96 cycles | 96 cycles | bench `workload`, commit 8ba75d6 |
 | Latency | at most 336 cycles | 323 cycles | bench `workload`, commit 8ba75d6 |
