@@ -251,7 +251,25 @@ For the netlist of the first full synthesis:
    * - Die, with margins of 3.24 um east and west and 1.08 um north and south
      - 417.15 x 139.05 um
 
-These figures move with the netlist. RTL freeze fixes them.
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit b21eb85. For its netlist (run r05), with each flip-flop counted at its scan twin's
+area, 54% utilization gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells and macros
+     - 30,643 um2
+   * - Core
+     - 412.29 x 137.43 um, 56,661 um2
+   * - Die
+     - 418.77 x 139.59 um, 58,456 um2
+
+After freeze an RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/``.
 
 Macro placement
 ~~~~~~~~~~~~~~~

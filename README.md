@@ -41,6 +41,8 @@ timing and power view, so timing, power and IR figures are estimates.
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the design review (`doc/design_review.rst`), the
 reference model and its vectors, the RTL of every unit at full size, the self-checking bench (12 runs, all passing),
 the constraints of the three modes, the flow to GDS with scan stitched, the project's own checks, and CI.
+RTL freeze is declared at commit b21eb85, with a die of 418.77 x 139.59 um (58,456 um2) at 54% utilization
+(`doc/plan.rst`, section RTL freeze).
 `signoff run --only lock,design,bench,coverage,mutants` passes, and `signoff --early` on the placed database passes
 its constraint and tap checks.
 
@@ -51,7 +53,6 @@ Open, each with its figure in `signoff/pending`:
 - Static IR drop is over 3% at the histogram and DCT banks.
 - The block is 74,328 cells after synthesis against the planned 50,000 (`doc/plan.rst`, section Size). The locked
   sign-off limits plan 100,000 cells, twice the requirements' figure.
-- RTL freeze is not declared, so the outline in `doc/plan.rst` still follows the netlist.
 - Four mutants survive; each changes no output that the specification defines (`tb/README.rst`).
 
 ## Using the repository
