@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by reviewers who had no part in it. They
-worked concrete cases through the plan and reported only faults that they could show. A second pass over the plan gave
-the cases marked SR. The table keeps each fault, its fix and the test or run that covers it.
+The plan was reviewed against the requirements before design work began. Each fault below comes with a concrete case
+worked through the plan. A second pass over the plan gave the cases marked SR. The table keeps each fault, its fix
+and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
