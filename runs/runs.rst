@@ -65,12 +65,12 @@ without fill, tap or decap. A record of each run that decided something sits bes
      - ``r04_balanced_tree.rst``
    * - r05
      - eb850d3
-     - global route, detailed route running
+     - GDS and full sign-off
      - 86,190 with taps
-     - see record
-     - -40.7
-     - -4,799
-     - met after repair
+     - 12,869
+     - -44.1 (sign-off)
+     - -275 (sign-off)
+     - -0.25 (FF), -490 (shift)
      - 0
-     - not run
+     - 0
      - ``r05_scan_enable.rst``

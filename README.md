@@ -6,52 +6,54 @@ DCT coefficients, filters every 8x8 block edge with a strength chosen from that 
 returns the filtered pictures on a second AXI4-Stream. It is one flat ASAP7 block at 1.0 GHz with 16 SRAM macros,
 memory BIST and 16 scan chains, configured over APB.
 
-![Routed block, run r03: macros dark, registers coloured by unit, other cells grey](doc/layout.png)
+![Routed block, run r05: macros dark, registers coloured by unit, other cells grey](doc/layout.png)
 
 The design is **not signed off**. The status below says what is closed and what is open.
 
 ## Targets and results
 
-Figures come from the bench through `signoff`, from the flow runs recorded in `runs/`, and from the one full
-sign-off run so far (run r03, built from commit 4529b32, routed and extracted). Every macro has a typical-only
-timing and power view, so timing, power and IR figures are estimates.
+Figures come from the bench through `signoff` and from the latest full sign-off run, r05, which was built from
+commit eb850d3 (the frozen RTL of b21eb85 but for an equivalent rewording of one expression), routed and extracted
+(`runs/`). Every macro has a typical-only timing and power view, so timing, power and IR figures are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C | -75.0 ps on 83 endpoints (estimate) | sign-off, run r03 |
-| Core clock, setup | | -40.7 ps at global route (estimate) | flow, run r05 (eb850d3) |
-| Hold | SS and FF | -11.5 ps at FF in `func`, -425 ps in `shift` (estimate) | sign-off, run r03 |
-| Throughput | one MB per 96 cycles | 96 cycles | bench `workload`, commit 8ba75d6 |
-| Latency | at most 336 cycles | 323 cycles | bench `workload`, commit 8ba75d6 |
-| Memory BIST | at most 25,000 cycles | 5,128 cycles | bench `bist`, commit 8ba75d6 |
-| Size | about 50,000 cells | 74,328 cells after synthesis, 82,624 placed | sign-off, run r03 |
+| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C | -44.1 ps on 19 endpoints (estimate) | sign-off, run r05 |
+| Hold | SS and FF | -0.25 ps at FF in `func`, -490 ps in `shift` (estimate) | sign-off, run r05 |
+| Throughput | one MB per 96 cycles | 96 cycles | bench `workload`, run r05 |
+| Latency | at most 336 cycles | 323 cycles | bench `workload`, run r05 |
+| Memory BIST | at most 25,000 cycles | 5,128 cycles | bench `bist`, run r05 |
+| Size | about 50,000 cells | 73,788 cells after synthesis, 86,190 placed with taps | sign-off, run r05 |
 | Utilization | 54% at the floorplan | 54.08% | floorplan check, run r05 |
-| Outline | 3:1, long axis east-west | 412.29 x 137.43 um core, 3.000:1 | floorplan check, run r05 |
-| Scan | 16 chains within 10% | 16 chains of 938 and 939 flip-flops | floorplan check, run r05 |
-| SLVT share | at most 32% | 0% after synthesis | `flow/check_design.py`, run r05 |
-| Static IR drop | at most 3% per rail | VDD 4.95%, VSS 3.89% (estimate) | sign-off, run r03 |
-| Power | | 137.1 mW at the workload, 107.7 mW of it in macros (estimate) | sign-off, run r03 |
+| Outline | 3:1, long axis east-west | 412.29 x 137.43 um core, 418.77 x 139.59 um die | floorplan check, run r05 |
+| Scan | 16 chains within 10% | 16 chains of 938 and 939 flip-flops, all shift clean | scan shift simulation, run r05 |
+| SLVT share | at most 32% | 1.2% | `flow/check_design.py`, run r05 |
+| Static IR drop | at most 3% per rail | VDD 5.13%, VSS 3.97% (estimate) | sign-off, run r05 |
+| Power | | 138.1 mW at the workload (estimate) | sign-off, run r05 |
 | Signals M1 to M7, power M8 and M9 | | no signal above M7, supply pins on M9 | floorplan check, run r05 |
-| DRC, LVS, routing | clean | 0 markers, LVS clean, 0 router violations | sign-off, run r03 |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.0% branches | sign-off, run r03 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | sign-off, run r03 |
+| DRC, LVS, routing | clean | 0 markers, LVS clean, 0 router violations | sign-off, run r05 |
+| Reset to known outputs | no control output unknown | 0 of 8 unknown | four-state simulation, run r05 |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.0% branches | sign-off, run r05 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | sign-off, run r05 |
 
 ## Status
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the design review (`doc/design_review.rst`), the
 reference model and its vectors, the RTL of every unit at full size, the self-checking bench (12 runs, all passing),
-the constraints of the three modes, the flow to GDS with scan stitched, the project's own checks, and CI.
-RTL freeze is declared at commit b21eb85, with a die of 418.77 x 139.59 um (58,456 um2) at 54% utilization
-(`doc/plan.rst`, section RTL freeze).
-`signoff run --only lock,design,bench,coverage,mutants` passes, and `signoff --early` on the placed database passes
-its constraint and tap checks.
+the constraints of the three modes, the flow to GDS with scan stitched, the hand-off view script, the project's own
+checks, and CI. RTL freeze is declared at commit b21eb85, with a die of 418.77 x 139.59 um (58,456 um2) at 54%
+utilization (`doc/plan.rst`, section RTL freeze). In run r05, 21 sign-off checks pass, among them DRC, LVS,
+routing, equivalence, gate-level simulation, crossings, constraints and power.
 
 Open, each with its figure in `signoff/pending`:
 
-- Timing is not closed: setup, hold (worst in `shift`), slew on the test-pin nets and port skew at the core reset
-  synchronizer, from run r03. Run r05 carries the fixes for the clock-gate balance and the scan-enable buffering.
-- Static IR drop is over 3% at the histogram and DCT banks.
-- The block is 74,328 cells after synthesis against the planned 50,000 (`doc/plan.rst`, section Size). The locked
+- Setup misses by 44 ps in the horizontal-edge filter's window select, and hold in `shift` by 490 ps on the chain
+  links into the APB registers.
+- Slew on the `scan_mode` and `bist_mode` nets, a missing port buffer on `bist_mode`, and port skew of 56 ps on six
+  port registers.
+- Static IR drop is over 3% at the histogram banks.
+- The `rtl` check finds 178 registers of `u_dct_col.odd_half` different from the RTL; `equiv` and `gatesim` pass.
+- The block is 73,788 cells after synthesis against the planned 50,000 (`doc/plan.rst`, section Size). The locked
   sign-off limits plan 100,000 cells, twice the requirements' figure.
 - Four mutants survive; each changes no output that the specification defines (`tb/README.rst`).
 
