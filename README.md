@@ -66,6 +66,8 @@ Open, each with its figure in `signoff/pending`:
 | `make unit` | Unit tests of the DCT, histogram, estimator, pixel path, registers and BIST (Verilator and Icarus) |
 | `make cases` | Regenerates the bench vectors in `tests/cases/` from the reference model |
 | `make synth`, `make floorplan`, `make gplace`, `make place`, `make cts`, `make route`, `make final` | The flow stages. Each stage reruns when the content of its inputs changes. |
+| `make handoff` | The views for chip integration in `build/handoff/`: GDS, LEF, Liberty and SPEF at both corners, netlist, SDC, scan chains |
+| `make signoff` | Rebuilds to GDS and the views, then runs the project's own checks and `signoff run` in full. Its parts ran separately on run r05, not yet as one command from a clean checkout. |
 
 Make `build/` a link to a folder outside the checkout (for example under `/var/cache`) before you run the flow. The
 flow needs about 10 GB there.
