@@ -70,3 +70,9 @@ max = 336
 [[goal]]
 figure = "bench_bist_cycles"
 max = 25000
+
+# Outline at RTL freeze: 418.77 x 139.59 um die for 54% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 58400
+max = 58460
