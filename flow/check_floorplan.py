@@ -16,6 +16,8 @@ args = parser.parse_args()
 
 UTILIZATION = 54.0
 ASPECT = 3.0
+CORE_ROWS = 509
+DIE_UM = (418.77, 139.59)
 TOP_SIGNAL_LAYER = "M7"
 SUPPLY_PIN_LAYER = "M9"
 CHAINS = 16
@@ -60,8 +62,8 @@ with open(args.config) as config:
         if match:
             settings[match.group(1)] = match.group(2)
 
-report(settings.get("FLOORPLAN_UTILIZATION") == f"{UTILIZATION:g}", "setting FLOORPLAN_UTILIZATION",
-       settings.get("FLOORPLAN_UTILIZATION"))
+report(settings.get("FLOORPLAN_CORE_ROWS") == f"{CORE_ROWS}", "setting FLOORPLAN_CORE_ROWS",
+       settings.get("FLOORPLAN_CORE_ROWS"))
 report(settings.get("FLOORPLAN_ASPECT_RATIO") == f"{ASPECT:g}", "setting FLOORPLAN_ASPECT_RATIO",
        settings.get("FLOORPLAN_ASPECT_RATIO"))
 report(settings.get("MAX_ROUTING_LAYER") == TOP_SIGNAL_LAYER, "setting MAX_ROUTING_LAYER",
@@ -82,6 +84,9 @@ db, block = load(args.placed)
 tech = db.getTech()
 die = block.getDieArea()
 core = block.getCoreArea()
+die_um = (microns(block, die.dx()), microns(block, die.dy()))
+report(all(abs(measured - frozen) < 0.0005 for measured, frozen in zip(die_um, DIE_UM)), "die at the frozen outline",
+       f"{die_um[0]:.3f} x {die_um[1]:.3f} um (frozen {DIE_UM[0]} x {DIE_UM[1]})")
 for name, box in (("die", die), ("core", core)):
     ratio = box.dx() / box.dy()
     report(abs(ratio / ASPECT - 1) <= 0.02, f"{name} aspect",

@@ -25,7 +25,8 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Floorplan
-export FLOORPLAN_UTILIZATION = 54
+# Outline frozen with the RTL (doc/plan.rst, RTL freeze): 509 rows of core, 418.77 x 139.59 um of die
+export FLOORPLAN_CORE_ROWS = 509
 export FLOORPLAN_ASPECT_RATIO = 3
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan.tcl

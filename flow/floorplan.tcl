@@ -11,7 +11,7 @@ proc on_track {value {direction floor}} {
 }
 
 # Measure the synthesized cells and macros. A flip-flop that scan swaps after this hook counts at its scan
-# twin's area, so that utilization stays at the target once the chains are in.
+# twin's area, so that the report gives the utilization once the chains are in.
 set db [ord::get_db]
 set area 0.0
 foreach inst [$block getInsts] {
@@ -23,11 +23,11 @@ foreach inst [$block getInsts] {
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Size the core on whole rows and give the die the same aspect
-set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
-set aspect $::env(FLOORPLAN_ASPECT_RATIO)
+# Hold the outline frozen with the RTL: whole rows of core at the frozen aspect, four rows of margin all round.
+# A later netlist changes the utilization, never the die, the pins or the grid.
 set row_height 0.27
-set core_height [expr {round(sqrt($area / $utilization / $aspect) / $row_height) * $row_height}]
+set aspect $::env(FLOORPLAN_ASPECT_RATIO)
+set core_height [expr {$::env(FLOORPLAN_CORE_ROWS) * $row_height}]
 set core_width [expr {$core_height * $aspect}]
 set margin_y [expr {4 * $row_height}]
 set margin_x [expr {$margin_y * $aspect}]
