@@ -110,34 +110,71 @@ lines), at cycle 324, within the limit of 336. The loop through the delay buffer
 Size
 ~~~~
 
-The plan put the block at about 50,000 standard cells. The first synthesis counted 79,889 cells, and after the
-estimator's window was held as bin totals, 74,264 (run r02). The counts by unit, from separate syntheses of each
-unit, show where the plan's estimates were low:
+The requirements estimate the block at about 50,000 standard cells. The planned size is that of the frozen netlist
+(run r05): 73,788 cells after synthesis, 15,138 of them flip-flops and clock gates, and 86,190 placed cells with taps, clock tree and
+repair buffers. The table counts the frozen netlist by unit. Synthesis flattens the design, so each logic cell is
+counted with the first register or macro whose input cone reaches it (flow/size_by_unit.py).
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Plan estimate
-     - Synthesized
-   * - Pixel path (input, delay buffer, filters, line-buffer control, output)
-     - 9,500
-     - 22,365
-   * - DCT row and column, normalization
-     - 13,000
-     - 18,000 to 24,000
-   * - Estimator and histogram
-     - 10,000
-     - 7,300
-   * - Macro wrappers (input flip-flops, BIST multiplexers and comparators)
-     - part of 6,000
-     - about 10,000
+     - Cells
+     - Flip-flops
+   * - Horizontal-edge filter (``u_pixel.u_filter_h``)
+     - 13,502
+     - 2,297
+   * - DCT column transform (``u_dct_col``)
+     - 9,046
+     - 1,278
+   * - Normalization (``u_norm``)
+     - 8,159
+     - 524
+   * - Line-buffer wrappers (``u_lbuf_*``)
+     - 7,310
+     - 1,665
+   * - Vertical-edge filter (``u_pixel.u_filter_v``)
+     - 5,603
+     - 1,448
+   * - DCT row transform (``u_dct_row``)
+     - 5,514
+     - 893
+   * - Estimator (``u_qest``)
+     - 5,425
+     - 1,377
+   * - Line-buffer control (``u_pixel.u_linebuf``)
+     - 4,192
+     - 2,019
+   * - Settings and weight matrix (``u_core_regs``)
+     - 3,739
+     - 1,259
+   * - Histogram (``u_hist``) and its bank wrappers
+     - 4,214
+     - 975
+   * - Pixel sequencer (``u_pixel.u_ctrl``)
+     - 2,657
+     - 345
+   * - Input, output and delay buffer (``u_axis_in``, ``u_axis_out``, ``u_delay``, ``u_dly_bank*``)
+     - 2,908
+     - 766
+   * - DCT bank wrappers, BIST, APB and resets
+     - 1,394
+     - 285
+   * - Top level, and logic that reaches no register
+     - 125
+     - 7
 
-The staging lines of the filters, the line-buffer pair registers and the wrappers' 256-bit input registers hold most
-of the 15,000 flip-flops, and every flip-flop drives an inverter, since the scan flip-flops have only a QN output.
-``SCORERS`` moves the count by about 250 cells a scorer, so no value within 8 to 12 brings the block near 50,000.
-Eight scorers are used, the smallest count that meets the latency limit, which six (339 cycles) and seven (337
-cycles) miss.
+The estimate was low mainly for the pixel path (the staging lines and window registers of the two filters), for the
+DCT and normalization arithmetic, and for the wrappers' 256-bit input registers. ``SCORERS`` moves the count by
+about 250 cells a scorer, so no value within 8 to 12 brings the block near 50,000. Eight scorers are used, the
+smallest count that meets the latency limit, which six (339 cycles) and seven (337 cycles) miss.
+
+Every scan flip-flop has only a QN output. In the frozen netlist 6,813 inverters (9.2% of the cells) sit on the QN
+nets, and 5,227 of the 15,030 flip-flops drive nothing but inverters. Synthesis folds the inversion into the driven
+logic for the rest, but not for these. Synthesis is left as it is, and this is the first place to look for
+area recovery.
+
+The locked ``cells`` figure of the sign-off limits is the ceiling base of the size check, not a plan.
 
 Memories
 --------

@@ -348,6 +348,165 @@ foreach name [dict keys $::macro_branches] {
   }
 }
 
+# Strengthen the leaf buffers of the widest leaves. Leaves of 50 um across left 6 clock pins at 62.7 ps of slew at
+# the typical corner in run r05, over the limit of 60, and BUFx12 is the strongest buffer that the tree uses.
+set strong_leaf [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set widened 0
+foreach net [$block getNets] {
+  if {[set driver [$net getFirstOutput]] eq "NULL"} continue
+  set driver_inst [$driver getInst]
+  if {[[$driver_inst getMaster] getName] ne "BUFx12_ASAP7_75t_L"} continue
+  set sinks [lmap iterm [$net getITerms] { if {![$iterm isClocked]} continue; set iterm }]
+  if {![llength $sinks]} continue
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] -
+    [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span > 40.0} {
+    $driver_inst swapMaster $strong_leaf
+    incr widened
+  }
+}
+puts "Clock tree: $widened leaf buffers over 40 um of sinks swapped to [$strong_leaf getName]"
+
+# Give the clock and the rising slow-corner arrival of a clock pin in ps
+proc slow_arrival {iterm} {
+  set vertex [lindex [[timing_pin $iterm] vertices] 0]
+  set found {}
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ (\S+) } [$path tag] -> corner clock] && $corner eq "slow"} {
+      set found [list $clock [expr {1e12 * [$path arrival]}]]
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# Collect the registers on port paths: those that capture from an input and those that launch to an output
+proc port_register_pins {} {
+  set pins {}
+  foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 \
+    -endpoint_path_count 1] {
+    if {[$end is_path_delay] || ![$end is_check]} continue
+    dict set pins [sta::sta_to_db_pin [[$end target_clk_path] pin]] 1
+  }
+  foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+    if {[$pin is_top_level_port]} continue
+    dict set pins [sta::sta_to_db_pin $pin] 1
+  }
+  return [dict keys $pins]
+}
+
+# Bring the port flip-flops whose clock arrives far from the mean of their clock's port registers nearer to it.
+# Sign-off holds these registers within 50 ps of their mean at every corner, and the tree builder balances them
+# only with the rest of the tree. A flip-flop moves to a leaf of the same gate nearby that arrives nearer the mean,
+# and an early one that finds none gets a buffer of its own ahead of its clock pin.
+set port_window 25.0
+set leaf_reach [expr {round(30.0 * $dbu)}]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set by_clock {}
+foreach iterm [port_register_pins] {
+  lassign [slow_arrival $iterm] clock arrival
+  if {$clock ne ""} {
+    dict lappend by_clock $clock [list $iterm $arrival]
+  }
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[set driver [$net getFirstOutput]] eq "NULL"} continue
+  set driver_inst [$driver getInst]
+  if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
+  set sinks [lmap iterm [$net getITerms] { if {![$iterm isClocked]} continue; set iterm }]
+  if {[llength $sinks] < 2} continue
+  lappend leaves [list $net $driver_inst [clock_gate_above [lindex $sinks 0]] [llength $sinks] \
+    [lindex [slow_arrival [lindex $sinks 0]] 1]]
+}
+set delayed {}
+dict for {clock entries} $by_clock {
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 1 }]] / [llength $entries]}]
+  foreach entry $entries {
+    lassign $entry iterm arrival
+    set inst [$iterm getInst]
+    if {abs($arrival - $mean) <= $port_window || [string match ICG* [[$inst getMaster] getName]]} continue
+    set gate [clock_gate_above $iterm]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_error [expr {abs($arrival - $mean) - 10.0}]
+    foreach leaf $leaves {
+      lassign $leaf net driver_inst leaf_gate sink_count leaf_arrival
+      if {$leaf_gate ne $gate || $net eq [$iterm getNet] || $sink_count >= 16} continue
+      lassign [$driver_inst getLocation] leaf_x leaf_y
+      if {abs($leaf_x - $x) + abs($leaf_y - $y) > $leaf_reach} continue
+      if {abs($leaf_arrival - $mean) < $best_error} {
+        set best $net
+        set best_arrival $leaf_arrival
+        set best_error [expr {abs($leaf_arrival - $mean)}]
+      }
+    }
+    if {$best ne ""} {
+      puts [format "Clock tree: %s moved from %.1f ps to the leaf %s at %.1f ps (port mean %.1f ps)" \
+        [$inst getName] $arrival [$best getName] $best_arrival $mean]
+      $iterm disconnect
+      $iterm connect $best
+    } elseif {$arrival < $mean} {
+      lappend delayed [list $iterm $mean]
+    } else {
+      puts [format "Clock tree: %s at %.1f ps has no leaf nearer the port mean %.1f ps" [$inst getName] $arrival $mean]
+    }
+  }
+}
+
+# Delay the early ones one buffer at a time, up to three
+for {set stage 0} {$stage < 3 && [llength $delayed]} {incr stage} {
+  foreach entry $delayed {
+    lassign $entry iterm mean
+    set inst [$iterm getInst]
+    set label [string map {. _ \\ {} [ _ ] _ $ _} [$inst getName]]
+    set buffer [odb::dbInst_create $block $delay_master port_clkbuf_${stage}_$label]
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block port_clk_${stage}_$label]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm Y] connect $net
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set early {}
+  foreach entry $delayed {
+    lassign $entry iterm mean
+    set arrival [lindex [slow_arrival $iterm] 1]
+    puts [format "Clock tree: %s delayed %d buffers to %.1f ps (port mean %.1f ps)" \
+      [[$iterm getInst] getName] [expr {$stage + 1}] $arrival $mean]
+    if {$mean - $arrival > $port_window} {
+      lappend early $entry
+    }
+  }
+  set delayed $early
+}
+
+# Report the spread left
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+dict for {clock entries} $by_clock {
+  set times [lmap entry $entries { lindex [slow_arrival [lindex $entry 0]] 1 }]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts [format "Clock tree: port registers of %s from %.1f to %.1f ps around a mean of %.1f ps at the slow corner" \
+    $clock [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
+}
+
 # Read the constraints again, so that the port budgets count from the mean clock arrival of the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
