@@ -311,30 +311,177 @@ Pins
 Power grid
 ~~~~~~~~~~
 
+The block is held to a static drop of at most 3% of the 0.7 V supply, 21 mV, on each rail. The drop is measured
+from ideal sources at the feed points that ``[power]`` in ``signoff/slaney_bnr.toml`` lists, with every macro at its
+full-load power. The feed points stand for the SoC's bumps. Each rail has a bump every 43.2 um along a row and a row
+every 43.2 um, with VDD and VSS alternating along a row, and each bump is a 16 um pad fed at three points, 6 um apart,
+along the M9 strap under it. The SoC grid, the bumps and the package above those points are taken as ideal: their
+drop is not part of the block's 3%, and the chip's budget must leave room for both levels, because the drops add.
+
+Load
+^^^^
+
+Powers are those of run r05's sign-off at the typical corner (0.7 V): the workload's Liberty power plus the full-load
+figures of the requirements for the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Current
+     - Area
+     - Density
+   * - Register file (fakeregfile_64x64), each of 8
+     - 6.5 mW
+     - 9.3 mA
+     - 8.36 x 28 um
+     - 28 W/mm2
+   * - Delay buffer (fakeram7_128x64), each of 2
+     - 4.3 mW
+     - 6.2 mA
+     - 16.72 x 21.6 um
+     - 12 W/mm2
+   * - Line buffer (fakeram7_256x256), each of 6
+     - 7.8 mW
+     - 11.2 mA
+     - 33.25 x 84 um
+     - 2.8 W/mm2
+   * - Standard cells
+     - 30.4 mW
+     - 43 mA
+     - 37,300 um2
+     - 0.8 W/mm2
+   * - Block
+     - 138.1 mW
+     - 197 mA
+     - 412.29 x 137.43 um
+     - 2.4 W/mm2
+
+The register files draw ten times the block's average, so they set the grid. A bump in the west region, where the
+eight register files and the delay buffers stand, feeds about 10 mA on its rail against 6.6 mA on average.
+
+Sizing
+^^^^^^
+
+Every metal layer has about 0.4 ohm a square in the sign-off's extraction, M9 included, so each strap layer acts on
+one rail as a sheet of R = 0.4 p / w ohm a square for straps of width w at pitch p. The budget is spent in three parts.
+
+* Spreading from a bump on M8 and M9. From the three points under a pad (about 3 um) out to half the bump pitch
+  (21.6 um) the drop is about I R ln(21.6 / 3) / 2 pi = 0.31 I R. At the 21.6 um pitch of run r05, R = 5.4 ohm and a
+  10 mA bump loses 17 mV, most of the budget. At 5.4 um on M9 and 5.576 um on M8, R is 1.4 ohm and the loss is about
+  4 mV. M8 and M9 carry no signals, so their density costs no routing. Width (1.6 um) and spacing (0.4 um) stay as in
+  run r05, whose vias passed the DRC deck.
+* Down through M7 to M5 into a register file. In run r05 one 0.12 um M5 strap of each rail crossed a register file,
+  so its 9.3 mA passed 18 V4 cuts of 11.8 ohm and five M6 crossings, and its supply sat about 12 mV below the cells
+  around it. Each register file now has a grid of its own from M8 down: M7 (0.544 um at 2.7 um), M6 (0.288 um at
+  2.7 um) and M5 (0.12 um at 1.08 um), so 8 M5 straps a rail cross its 18 supply pins a rail. The 144 V4 crossings a
+  rail take under 1 mV, and the M5 to M7 straps spread the current over 5 M8 straps a rail instead of one M7 strap.
+* Standard cells. At 0.8 W/mm2 the straps of run r05 (M5 0.12 um at 5.4 um, M6 0.288 um at 5.4 um, M7 0.544 um at
+  10.8 um) keep the cells' own drop to a few mV, so they are unchanged. They take about 7% of the M5 tracks, 14% of
+  M6 and 12% of M7 over the standard cells.
+
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - Use
+     - Grid
      - Width, pitch
+     - Connects to
    * - M1, M2
      - Rails along the rows
      - 0.018 um, 0.54 um
+     - M5
    * - M5
-     - Straps, joined to the macros' M4 supply pins
+     - Core
      - 0.12 um, 5.4 um
+     - M2, M6
    * - M6
-     - Straps
+     - Core
      - 0.288 um, 5.4 um
+     - M5, M7
    * - M7
-     - Straps
+     - Core
      - 0.544 um, 10.8 um
-   * - M8, M9
-     - Straps, M9 is the block's supply pins
-     - 1.6 um, 21.6 um
+     - M6, M8
+   * - M8
+     - Core
+     - 1.6 um, 5.576 um
+     - M7, M9
+   * - M9
+     - Core, the block's supply pins
+     - 1.6 um, 5.4 um
+     - M8
+   * - M5, M6, M7
+     - Over each register file
+     - 0.12 um at 1.08 um, 0.288 um at 2.7 um, 0.544 um at 2.7 um
+     - M4 pins, M8
+   * - M5, M6, M7
+     - Over each delay buffer
+     - 0.12 um at 2.16 um, 0.288 um at 2.7 um, 0.544 um at 5.4 um
+     - M4 pins, M8
+   * - M5
+     - Over each line buffer
+     - 0.12 um, 2.16 um
+     - M4 pins, core M6
 
-Signals route on M1 to M7 only. The vias between the M6 and M7 straps and between M8 and M9 use the cut pitches
-that the kit's spacing rules need.
+The macro grids add M5 to M7 straps only above the macros. Above the register files and delay buffers (4% of the
+core) every layer is added. Above the line buffers only M5 is added, and few signals cross them north to south
+because they stand flush with the north edge.
+
+Each layer's offset puts its first VSS and VDD pair at the core's lower or left edge, and its pitch puts the last
+pair at the opposite edge: 38 pitches of M7 end 0.6 um inside the east edge, and 24 pitches of M8 end at the north
+edge. pdngen ends each strap at the outermost strap that it joins, so in run r05, whose last M7 strap stood 10 um
+from the east edge, M8 stopped there too and the east end of the last line buffer was fed through M6 alone. M9 stays
+on the bump columns (VSS at x = 7.24 + 5.4 k um, VDD at 9.24 + 5.4 k um), so every feed point lands on a strap of
+its rail, and its last pair ends 0.5 um inside the east edge.
+
+The macro grids' halo (0.5 um) is kept inside the 1 um row halo. With the full row halo the core's M5 straps stop
+short of the rails of the row beside each macro, and those rails are fed only from the macro's ends, 33 um apart
+under a line buffer.
+
+The vias between the M6 and M7 straps (in the macro grids too) and between M8 and M9 use the cut pitches that the
+kit's spacing rules need (0.078 um and 0.114 um).
+
+Drop estimate at placement
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``flow/ir_drop.tcl`` runs after detailed placement and writes ``3_ir_drop.rpt`` and the terminal voltages of each
+rail to the flow's reports. It feeds each rail only at the sign-off's ``[power]`` sources, each a square as wide as
+the M9 strap under it, and stops if a source lies on no strap of its rail. It gives M8 and M9 the sign-off's 0.4 ohm
+a square and adds each macro's full-load power from the limits to its Liberty power. The cells' power comes from the
+slow corner's Liberty at a switching activity of 0.1 a cycle on every net, since the workload's activity is not known
+at placement, and is converted to current at 0.7 V. That gives 25 mW for the cells of the RTL-freeze netlist at
+placement, against 30.4 mW at run r05's sign-off.
+
+Two things are missing at placement. The clock tree is not built (11 mW of the cells' 30.4 mW in run r05), and its
+buffers later sit in the rows between macros, where the rails are fed from fewer straps. The gated clock nets still
+hang on their clock gates, so the largest gate shows as a hot spot that the tree later spreads. Where the macros set
+the drop the estimate follows the sign-off closely (run r05's grid below). With this grid the cells and the tree set
+it, so the sign-off can read somewhat above the estimate, and only the routed run gives the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Database
+     - Estimate at placement
+     - Sign-off ``ir``
+   * - Run r05's
+     - Run r05, placed
+     - VDD 4.97%, VSS 3.87%, at ``u_hist_bank3`` and ``u_hist_bank1``
+     - Fails to run on a placed database (extraction found no routed net)
+   * - Run r05's
+     - Run r05, routed
+     - 3.09% in the final report, which fed every M9 strap
+     - VDD 5.13%, VSS 3.97%, at ``u_hist_bank3`` and ``u_hist_bank1``
+   * - This one
+     - RTL-freeze netlist placed with this grid
+     - VDD 1.33%, VSS 1.16%, at a clock gate of the vertical filter; 1.05% at the register files
+     - Waits for the routed run
+
+On the same placement, global routing with this grid found no overflow, as with run r05's grid. The grid takes
+3.8% of the M5 capacity, 0.2% of M6 and 1.5% of M7 more than run r05's, and the usage of M5 to M7 stays under 10%.
 
 Clock tree
 ~~~~~~~~~~

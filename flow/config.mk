@@ -44,7 +44,8 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/supply.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/supply.tcl
-export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/supply.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/ir_drop.tcl
+export IR_SIGNOFF_CONFIG = $(PROJECT_DIR)/signoff/slaney_bnr.toml
 
 # Clock tree
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/macro_clock.tcl
