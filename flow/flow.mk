@@ -30,7 +30,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 	WORK_HOME=$(FLOW_WORK) VERILOG_FILES="$(FLOW_RTL)"
 FLOW_STAGE = $(FLOW_PROJECT)/flow/stage.sh $(FLOW_STAMPS) $(FLOW_CONFIG)
 
-.PHONY: synth floorplan gplace place cts route final flow-ci floorplan-check clock-report
+.PHONY: synth floorplan gplace place cts route eco final flow-ci floorplan-check clock-report
 
 # Run a stage when its stamp, the hash of its inputs, differs
 synth:
@@ -49,7 +49,8 @@ gplace: floorplan
 		$(FLOW_ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place: gplace
-	@$(FLOW_STAGE) place gplace $(FLOW_RESULTS)/3_place.odb Placement $(FLOW_PROJECT)/flow/supply.tcl $(FLOW_PROJECT)/flow/ir_drop.tcl -- \
+	@$(FLOW_STAGE) place gplace $(FLOW_RESULTS)/3_place.odb Placement $(FLOW_PROJECT)/flow/supply.tcl $(FLOW_PROJECT)/flow/ir_drop.tcl \
+		$(FLOW_PROJECT)/signoff/slaney_bnr.toml -- \
 		$(FLOW_ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 cts: place
@@ -61,8 +62,13 @@ route: cts
 	@$(FLOW_STAGE) route cts $(FLOW_RESULTS)/5_route.odb Routing -- \
 		$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-route
 
-final: route
-	@$(FLOW_STAGE) final route $(FLOW_RESULTS)/6_final.gds Finishing $(FLOW_PROJECT)/flow/final.tcl -- \
+# Repair the last timing misses on the routed wires and route the changed nets again
+eco: route
+	@$(FLOW_STAGE) eco route $(FLOW_RESULTS)/5_4_eco.odb Routing $(FLOW_PROJECT)/flow/eco.tcl -- \
+		$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+
+final: eco
+	@$(FLOW_STAGE) final eco $(FLOW_RESULTS)/6_final.gds Finishing $(FLOW_PROJECT)/flow/final.tcl -- \
 		$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-finish do-gds
 
 flow-ci: gplace
