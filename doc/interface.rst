@@ -69,7 +69,7 @@ Every port is registered inside the block. Inputs are sampled on the rising edge
    * - ``pclk``
      - in
      -
-     - APB clock, 100 MHz, asynchronous to ``clk``
+     - APB clock, up to 100 MHz, asynchronous to ``clk``
    * - ``presetn``
      - in
      - async
@@ -301,10 +301,9 @@ beat that carries it is taken. It is at most 336 cycles for every sample, except
 Registers
 ---------
 
-The APB port follows AMBA APB3. Registers that live on the ``pclk`` side answer in the first cycle of the access
-phase. Core registers are reached through a request and acknowledge handshake between the clocks, so their accesses
-take wait states (about four ``pclk`` cycles). An unmapped address ends with ``apb_slverr``. So does a write to a
-read-only register, which has no effect.
+The APB port follows AMBA APB3. ``pclk`` can run at any frequency up to 100 MHz, asynchronous to ``clk``. Core
+registers are reached through a request and acknowledge handshake between the clocks, which adds wait states (see Wait
+states). An unmapped address ends with ``apb_slverr``. So does a write to a read-only register, which has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -385,13 +384,64 @@ dropped, as every beat is while PIC_SIZE is 0.
 LAST_EST.valid is set by the first estimate after a core reset. STATUS.framing_err stays set until a 1 is written to
 bit 2 of STATUS.
 
+Wait states
+~~~~~~~~~~~
+
+A wait state is a ``pclk`` cycle of the access phase in which ``apb_ready`` is low. ID, SYS_STATUS and unmapped
+addresses answer in the first cycle of the access phase, with no wait state.
+
+A core-register access raises its request on the rising ``pclk`` edge that ends its setup phase. The request passes a
+two-flop synchronizer on ``clk``, and the core takes the access on the next ``clk`` edge, two to four ``clk`` cycles
+after the request edge, depending on the phase between the clocks. Its acknowledge therefore reaches the ``pclk`` side
+before the next ``pclk`` edge at any ``pclk`` frequency up to 100 MHz. Two edges of the acknowledge synchronizer and
+one edge of the answer register follow, so a core-register access has exactly three wait states.
+
+The handshake then closes the same way. The request falls on the edge on which ``apb_ready`` rises, and the next
+request can rise on the third ``pclk`` edge after the edge on which the access completes, at the earliest. A
+core-register access whose setup phase ends sooner waits for that edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup phase of a core-register access ends
+     - Wait states
+   * - 1 ``pclk`` cycle after the previous core-register access completed (no idle cycle between them)
+     - 5
+   * - 2 cycles after it
+     - 4
+   * - 3 or more cycles after it, or with no core-register access before it
+     - 3
+
+Accesses to ``pclk``-side registers in between change nothing. A core-register access therefore takes at least three
+and at most five wait states, at every phase between the clocks. Resets change these counts in three ways:
+
+* While SYS_STATUS.core_in_reset is 1, a core-register access ends with ``apb_slverr`` and no wait state.
+* A core-register access that is waiting when ``rst_n`` falls, or that follows one whose handshake ``rst_n`` cut
+  short, can end sooner than the table gives, never later.
+* After ``presetn`` rises, the APB side answers from the fourth rising ``pclk`` edge that samples ``presetn`` high.
+  An access whose setup phase ends on an earlier edge takes one wait state more for each edge short of the fourth.
+
 Settings
 ~~~~~~~~
 
-PIC_SIZE, EST_CTRL, FILT_CTRL and WMAT are settings. They can be written only while no picture is in flight. With no
-other picture in flight, a write in the core cycle in which the first beat of a picture is accepted takes effect, and
-that picture uses the new value. A write in any later cycle of the picture, or at any time while STATUS.in_flight is 1,
-ends with ``apb_slverr`` and changes nothing. So every MB of a picture is processed with the same settings.
+PIC_SIZE, EST_CTRL, FILT_CTRL and WMAT are settings. They can be written only while no picture is in flight, so every
+MB of a picture is processed with the same settings. The core takes a settings write on one rising ``clk`` edge (see
+Wait states), and the first beat of a picture is taken on the ``clk`` edge on which ``s_axis_tvalid`` and
+``s_axis_tready`` are both high. With no other picture in flight, the order of these two edges gives the outcome:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core takes the write on
+     - Outcome
+   * - an edge before the first beat's edge
+     - The write takes effect, and the picture uses the new value.
+   * - the first beat's edge
+     - The write takes effect, and the picture uses the new value. The write counts as made before the picture.
+   * - the edge after the first beat's edge, or any later edge while the picture is in flight
+     - ``apb_slverr``, no change.
+
+A write while STATUS.in_flight is 1 ends with ``apb_slverr`` and changes nothing.
 
 Memory test
 -----------
@@ -430,8 +480,8 @@ Resets
 ------
 
 ``rst_n`` resets the core and ``presetn`` the APB side. Each is asserted asynchronously and released through a
-synchronizer in its own clock domain. Each must stay low for at least 50 ns (five ``pclk`` periods), alone or together,
-with both clocks running.
+synchronizer in its own clock domain. Each must stay low for at least five ``pclk`` periods (50 ns at 100 MHz), alone
+or together, with both clocks running.
 
 .. list-table::
    :header-rows: 1
@@ -449,7 +499,7 @@ with both clocks running.
      - ``apb_ready`` and ``apb_slverr`` go low. A core-register write that was in progress takes effect whole or not at
        all. The core and its streams go on.
    * - ``presetn`` released
-     - The APB side accepts a new access in the first cycle after its synchronizer releases it.
+     - The APB side answers from the fourth rising ``pclk`` edge that samples ``presetn`` high (see Wait states).
 
 Requests that can meet
 ----------------------
@@ -461,9 +511,9 @@ Requests that can meet
      - Outcome
    * - Settings write while a picture is in flight
      - ``apb_slverr``, no change.
-   * - Settings write and the first beat of a picture in the same core cycle
+   * - Settings write taken by the core on the ``clk`` edge of a picture's first beat
      - The beat is accepted and, with no other picture in flight, the write takes effect. The picture uses the new
-       value.
+       value. A write taken one edge later ends with ``apb_slverr`` and changes nothing.
    * - BIST start while a picture is in flight or a run is in progress
      - Ignored (pin) or ``apb_slverr`` (register).
    * - ``bist_start`` edge and BIST_CTRL write in the same cycle

@@ -18,6 +18,9 @@ module slaney_bnr_tb;
   localparam int BistCountSlack = 8;
   localparam int ApbTimeout = 200;
   localparam int CoreStatusEdges = 4;
+  localparam int CoreWaitStates = 3;
+  localparam int HandshakeCloseEdges = 3;
+  localparam int ApbReleaseEdges = 4;
   localparam real ResetLength = 50.0;
 
   // The bench changes inputs this long after the edge that it waits for. Verilator applies a nonblocking assignment
@@ -175,7 +178,12 @@ module slaney_bnr_tb;
   bit track = 1'b1;
   bit wait_first = 1'b1;
   int block_beat = 0;
+
+  // Accept times are kept by position in the accepted stream, not by case beat, so that a case played twice back to
+  // back keeps the first picture's times until its last output beat has left
   longint accept_cycle [0:MaxBeats-1];
+  longint accept_next = 0;
+  longint input_base = 0;
   int last_mb = -1;
   longint previous_mb_first = -1;
   longint interval_sum = 0;
@@ -191,6 +199,7 @@ module slaney_bnr_tb;
 
   // Expected output pictures, each by the index of its first beat
   int expected_queue [$];
+  longint expected_base [$];
   int expected_beat = 0;
   int pictures_checked = 0;
   longint beats_checked = 0;
@@ -415,6 +424,7 @@ module slaney_bnr_tb;
         report_error("m_axis_tvalid high on an edge during core reset");
       reset_edge = 1'b1;
       expected_queue.delete();
+      expected_base.delete();
       expected_beat = 0;
       wait_first = 1'b1;
       previous_mb_first = -1;
@@ -447,6 +457,7 @@ module slaney_bnr_tb;
     int in_offset;
     bit held;
     int beats_left;
+    int accept_index;
     longint latency;
     got = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
     if (!track)
@@ -461,12 +472,13 @@ module slaney_bnr_tb;
       report_error($sformatf("output beat %0d (picture %0d, beat %0d of %0d): expected %09h, got %09h",
                              index, expected_queue[0] / picture_beats, expected_beat, picture_beats, out_beats[index], got));
     if (!held) begin
-      latency = cycle - accept_cycle[expected_queue[0] + in_offset];
-      if (accept_cycle[expected_queue[0] + in_offset] < 0)
+      accept_index = int'((expected_base[0] + longint'(in_offset)) % MaxBeats);
+      latency = cycle - accept_cycle[accept_index];
+      if (accept_cycle[accept_index] < 0)
         report_error($sformatf("output beat %0d left before input beat %0d was accepted", index, expected_queue[0] + in_offset));
       else if (latency > latency_max)
         latency_max = int'(latency);
-      if (sustained && latency > LatencyLimit && accept_cycle[expected_queue[0] + in_offset] >= 0)
+      if (sustained && latency > LatencyLimit && accept_cycle[accept_index] >= 0)
         report_error($sformatf("output beat %0d: latency %0d cycles over %0d", index, latency, LatencyLimit));
     end
     beats_checked++;
@@ -474,6 +486,7 @@ module slaney_bnr_tb;
     if (expected_beat == picture_beats) begin
       progress($sformatf("picture %0d of case %s checked, %0d beats", expected_queue[0] / picture_beats, loaded_case, picture_beats));
       void'(expected_queue.pop_front());
+      void'(expected_base.pop_front());
       expected_beat = 0;
       pictures_checked++;
     end
@@ -504,9 +517,12 @@ module slaney_bnr_tb;
         if (outstanding > HoldOffBeats)
           report_error($sformatf("first beat of a picture accepted with %0d output beats of the previous picture to send",
                                  outstanding));
-        for (int i = index; i < index + picture_beats; i++)
-          accept_cycle[i] = -1;
+        input_base = accept_next;
+        accept_next += picture_beats;
+        for (int i = 0; i < picture_beats; i++)
+          accept_cycle[(input_base + i) % MaxBeats] = -1;
         expected_queue.push_back(index);
+        expected_base.push_back(input_base);
         wait_first = 1'b0;
         block_beat = 0;
         pictures_started++;
@@ -516,7 +532,7 @@ module slaney_bnr_tb;
     end
     if (wait_first)
       return;
-    accept_cycle[index] = cycle;
+    accept_cycle[(input_base + block_beat) % MaxBeats] = cycle;
 
     // Pace MB first beats
     if (block_beat % MbBeats == 0) begin
@@ -602,15 +618,31 @@ module slaney_bnr_tb;
 
   // APB reset monitor
   int presetn_low_edges = 0;
+  longint core_reset_fall_edge = -1000;
+  longint core_reset_last_edge = -1000;
+  bit core_reset_seen = 1'b0;
+  longint apb_release_edge = -1000;
 
   always @(posedge pclk) begin : apb_monitor
     pclk_edges <= pclk_edges + 1;
+
+    // Note the pclk edges that see rst_n low, numbered as the APB master reads pclk_edges after the edge
+    if (!rst_n) begin
+      if (!core_reset_seen)
+        core_reset_fall_edge = pclk_edges + 1;
+      core_reset_last_edge = pclk_edges + 1;
+    end
+    core_reset_seen = !rst_n;
+
     if (!presetn) begin
       presetn_low_edges++;
       if (presetn_low_edges >= 3 && (apb_ready || apb_slverr))
         report_error($sformatf("apb_ready %0d apb_slverr %0d during APB reset", apb_ready, apb_slverr));
-    end else
+    end else begin
+      if (presetn_low_edges > 0)
+        apb_release_edge = pclk_edges + 1;
       presetn_low_edges = 0;
+    end
   end
 
   // APB master
@@ -618,6 +650,59 @@ module slaney_bnr_tb;
   longint apb_setup_cycle = 0;
   longint apb_done_edge = -1;
   int back_to_back_percent = 50;
+  longint core_access_setup_edge = -1000;
+  longint core_access_done_edge = -1000;
+  int wait_counts [8];
+
+  function automatic bit core_register(input logic [11:0] addr);
+    logic [11:0] word;
+    word = {addr[11:2], 2'b00};
+    if (word >= AddrWmat && word < AddrWmat + 12'h100)
+      return 1'b1;
+    return word inside {AddrPicSize, AddrEstCtrl, AddrFiltCtrl, AddrStatus, AddrLastEst, AddrBistCtrl, AddrBistStatus,
+                        AddrBistFail, AddrBistCycles};
+  endfunction
+
+  // True when a core reset, or the core_in_reset flag that follows it on the APB side, falls within a span of edges
+  function automatic bit core_reset_within(input longint from_edge, input longint to_edge);
+    return core_reset_fall_edge - 1 <= to_edge && core_reset_last_edge + CoreStatusEdges + 2 >= from_edge;
+  endfunction
+
+  // Hold every completed access to the wait states of the interface document. The access is answered from the edge
+  // that ends its setup phase, or later while the previous core handshake closes or the APB side leaves its reset, and
+  // a core register adds three wait states for its handshake. Near a core reset a core access may end sooner.
+  task automatic check_wait_states(input logic [11:0] addr, input int waited, input bit slverr, input longint setup_edge,
+                                   input longint done_edge);
+    bit core;
+    bit near_reset;
+    longint answer_edge;
+    int expected;
+    core = core_register(addr);
+    answer_edge = setup_edge + 1;
+    if (apb_release_edge + ApbReleaseEdges - 1 > answer_edge)
+      answer_edge = apb_release_edge + ApbReleaseEdges - 1;
+    if (core && core_access_done_edge + HandshakeCloseEdges > answer_edge)
+      answer_edge = core_access_done_edge + HandshakeCloseEdges;
+    expected = int'(answer_edge - setup_edge - 1) + (core ? CoreWaitStates : 0);
+    near_reset = core && (core_reset_within(core_access_setup_edge - 1, core_access_done_edge + HandshakeCloseEdges) ||
+                          core_reset_within(setup_edge - 1, done_edge));
+    if (near_reset) begin
+      if (waited > expected)
+        report_error($sformatf("core access to 0x%03h near a core reset took %0d wait states, at most %0d", addr, waited,
+                               expected));
+      if (waited == 0 && !slverr)
+        report_error($sformatf("core access to 0x%03h ended without wait states and without apb_slverr", addr));
+    end else begin
+      if (waited != expected)
+        report_error($sformatf("access to 0x%03h, setup %0d pclk cycles after the previous core access, took %0d wait states, expected %0d",
+                               addr, setup_edge + 1 - core_access_done_edge, waited, expected));
+      wait_counts[(waited < 7) ? waited : 7]++;
+    end
+    if (core && waited > 0) begin
+      core_access_setup_edge = setup_edge;
+      core_access_done_edge = done_edge;
+    end
+  endtask
 
   task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit slverr, output bit aborted);
@@ -672,8 +757,10 @@ module slaney_bnr_tb;
     #(ApbDriveDelay);
     apb_sel_master = 1'b0;
     apb_enable_master = 1'b0;
-    if (!aborted)
+    if (!aborted) begin
       apb_done_edge = pclk_edges;
+      check_wait_states(addr, waited, slverr, apb_setup_edge, apb_done_edge);
+    end
   endtask
 
   // Read a pclk-side register with the master on clk, since scan_mode clocks the APB side from clk. The access
@@ -947,13 +1034,10 @@ module slaney_bnr_tb;
     progress("stress: pauses of up to 400 cycles between MBs");
     burst_percent = 3;
     burst_max = 8;
-    for (int i = 0; i < picture_beats; i++)
-      accept_cycle[i] = -1;
     queue_pictures(1);
     for (int m = 1; m <= case_mbs / case_pictures; m++) begin
       src_limit = m * MbBeats;
-      while (accept_cycle[src_limit - 1] < 0)
-        @(posedge clk);
+      wait_input_mbs(m);
       wait_cycles($urandom_range(400));
     end
     src_limit = -1;
@@ -1031,6 +1115,29 @@ module slaney_bnr_tb;
     inject_tlast_set = -1;
     inject_tlast_clear = -1;
     inject_tuser_set = -1;
+
+    // Replay each small case back to back at full rate, so that a picture starts while the same case's previous
+    // picture is still leaving
+    sustained = 1'b1;
+    clear_figures();
+    load_case("single");
+    apply_settings();
+    queue_pictures(3);
+    wait_pictures("single, three back to back");
+    check_last_est(case_mbs - 1);
+    load_case("flat");
+    apply_settings();
+    queue_pictures(2);
+    wait_pictures("flat, two back to back");
+    load_case("narrow");
+    apply_settings();
+    queue_pictures(2);
+    wait_pictures("narrow, two back to back");
+    check_last_est(case_mbs - 1);
+    check_idle_status(32'h0);
+    sustained = 1'b0;
+    progress($sformatf("small: back to back, mean MB interval %0.2f cycles, latency at most %0d cycles", mean_interval(),
+                       latency_max));
   endtask
 
   // regs
@@ -1744,8 +1851,7 @@ module slaney_bnr_tb;
     queue_pictures(1);
     for (int m = 0; m < case_mbs / case_pictures; m++) begin
       src_limit = (m + 1) * MbBeats;
-      while (accept_cycle[src_limit - 1] < 0)
-        @(posedge clk);
+      wait_input_mbs(m + 1);
       wait_cycles(300);
       check_last_est(m);
     end
@@ -1815,6 +1921,8 @@ module slaney_bnr_tb;
       report_error("output beat offered after the last expected beat");
     progress($sformatf("test %s ends: %0d pictures and %0d beats checked, %0d errors", test_name, pictures_checked,
                        beats_checked, errors));
+    progress($sformatf("APB accesses away from core resets with 0, 1, 2, 3, 4, 5 wait states: %0d, %0d, %0d, %0d, %0d, %0d",
+                       wait_counts[0], wait_counts[1], wait_counts[2], wait_counts[3], wait_counts[4], wait_counts[5]));
     finish_run();
   end
 

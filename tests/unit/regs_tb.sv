@@ -335,13 +335,99 @@ module regs_tb;
     expect_write("STATUS in flight (not a setting)", 12'h020, 32'h0000_0004, 1'b0);
     in_flight = 1'b0;
 
-    // Refuse a settings write in the cycle of a picture's first beat
+    // Refuse a settings write while pic_start flags the cycle after a picture's first beat
     pic_start = 1'b1;
-    expect_write("EST_CTRL with first beat", 12'h014, 32'h0000_0777, 1'b1);
+    expect_write("EST_CTRL after the first beat", 12'h014, 32'h0000_0777, 1'b1);
     expect_read("EST_CTRL unchanged", 12'h014, 32'h0000_1234);
     pic_start = 1'b0;
     expect_write("EST_CTRL after picture", 12'h014, 32'h0000_0777, 1'b0);
     expect_read("EST_CTRL", 12'h014, 32'h0000_0777);
+  endtask
+
+  function automatic logic [31:0] setting_output(input int kind);
+    case (kind)
+      0: return {7'd0, height_mb, 7'd0, width_mb};
+      1: return {16'd0, conf_thresh};
+      2: return {8'd0, tc_scale, beta_scale, alpha_scale};
+      default: return {15'd0, wmat[9]};
+    endcase
+  endfunction
+
+  // Aim a settings write at the core edge on which a picture's first beat is taken, and at one edge either side. The
+  // beat taken on edge B shows as pic_start in the cycle after B and as in_flight from the edge after that. The write
+  // is taken on edge W, the edge after the cycle in which the core's access is high, two edges after the request's
+  // first synchronizer flop rises.
+  task automatic test_first_beat_race();
+    string names [4];
+    logic [11:0] addresses [4];
+    logic [11:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] expected;
+    logic [31:0] during_picture;
+    logic [31:0] after;
+    logic [31:0] rdata;
+    logic error;
+    logic aborted;
+    logic write_seen;
+    logic write_error;
+    int waits;
+    string label;
+    string beat_edge;
+    names = '{"PIC_SIZE", "EST_CTRL", "FILT_CTRL", "WMAT[9]"};
+    addresses = '{12'h010, 12'h014, 12'h018, 12'h124};
+    $display("[%0t] settings writes on the edge of a picture's first beat and one edge either side", $time);
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int offset = -1; offset <= 1; offset++) begin
+        address = addresses[kind];
+        read_register(address, old_value, error);
+        case (kind)
+          0: new_value = {7'd0, 9'(20 + offset), 7'd0, 9'(300 + offset)};
+          1: new_value = 32'(16'h3100 + 16'(offset + 2));
+          2: new_value = 32'(24'h53_4210 + 24'(offset + 2));
+          default: new_value = 32'(17'h1_2000 + 17'(offset + 2));
+        endcase
+        write_seen = 1'b0;
+        fork
+          apb_access(1'b1, address, new_value, rdata, error, waits, aborted);
+          begin
+            do begin
+              @(posedge clk);
+              #0.1;
+            end while (!(u_core.u_req_sync.meta && !u_core.req_sync));
+            @(posedge clk);
+            #0.1;
+            write_seen = u_core.write;
+            repeat (offset + 1) begin
+              @(posedge clk);
+              #0.1;
+            end
+            pic_start = 1'b1;
+            during_picture = setting_output(kind);
+            @(posedge clk);
+            #0.1;
+            pic_start = 1'b0;
+            in_flight = 1'b1;
+          end
+        join
+        write_error = error;
+        beat_edge = "W";
+        if (offset < 0)
+          beat_edge = "W-1";
+        if (offset > 0)
+          beat_edge = "W+1";
+        label = $sformatf("%s written on edge W, first beat on edge %s", names[kind], beat_edge);
+        expected = (offset < 0) ? old_value : new_value;
+        check($sformatf("%s: the core takes the write on edge W", label), write_seen);
+        check($sformatf("%s: slverr %0d (got %0d)", label, offset < 0, write_error), write_error == (offset < 0));
+        check($sformatf("%s: the picture's first cycle sees %08h (got %08h)", label, expected, during_picture),
+              during_picture == expected);
+        read_register(address, after, error);
+        in_flight = 1'b0;
+        check($sformatf("%s: reads %08h (got %08h)", label, expected, after), after == expected && setting_output(kind) == expected);
+        $display("[%0t] %s: slverr %0d, value %08h", $time, label, write_error, after);
+      end
+    end
   endtask
 
   task automatic test_wmat();
@@ -552,6 +638,7 @@ module regs_tb;
     test_pclk_registers();
     test_settings();
     test_wmat();
+    test_first_beat_race();
     test_status();
     test_bist_start();
     test_core_reset_access();
