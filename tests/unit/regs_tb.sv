@@ -291,7 +291,8 @@ module regs_tb;
     check("ID right after a core access has no wait state", rdata == 32'h424E_5201 && !error && waits == 0);
     apb_access(1'b0, 12'h014, 32'd0, rdata, error, waits, aborted);
     $display("[%0t] a core register read takes %0d wait states", $time, waits);
-    check("core register read waits for the handshake", rdata == 32'h40 && !error && waits >= 2 && waits <= 8);
+    check("core register read long after the previous core access takes three wait states",
+          rdata == 32'h40 && !error && waits == 3);
     for (int i = 0; i < 8; i++) begin
       address = UNMAPPED[12*i +: 12];
       expect_read_error($sformatf("unmapped %03h", address), address);
