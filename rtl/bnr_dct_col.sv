@@ -69,7 +69,9 @@ module bnr_dct_col (
   logic signed [22:0] outer_49;
   logic signed [22:0] inner_118;
   logic signed [22:0] inner_49;
-  logic signed [22:0] odd_half [8];
+  // Keep the odd half sums packed. As an array that is read only in pairs, synthesis merges them into two
+  // 92-bit words named odd_half[0] and odd_half[1], which the RTL comparison takes for elements 0 and 1.
+  logic        [7:0][22:0] odd_half;
   logic               product_valid;
   logic        [5:0]  product_tag;
 
@@ -212,10 +214,10 @@ module bnr_dct_col (
     even_sum[1] <= 24'(outer_118) + 24'(inner_49);
     even_sum[2] <= times_91(even_alternate_q);
     even_sum[3] <= 24'(outer_49) - 24'(inner_118);
-    odd_sum[0] <= 24'(odd_half[0]) + 24'(odd_half[1]);
-    odd_sum[1] <= 24'(odd_half[2]) - 24'(odd_half[3]);
-    odd_sum[2] <= 24'(odd_half[4]) + 24'(odd_half[5]);
-    odd_sum[3] <= 24'(odd_half[6]) + 24'(odd_half[7]);
+    odd_sum[0] <= 24'(signed'(odd_half[0])) + 24'(signed'(odd_half[1]));
+    odd_sum[1] <= 24'(signed'(odd_half[2])) - 24'(signed'(odd_half[3]));
+    odd_sum[2] <= 24'(signed'(odd_half[4])) + 24'(signed'(odd_half[5]));
+    odd_sum[3] <= 24'(signed'(odd_half[6])) + 24'(signed'(odd_half[7]));
     sum_tag <= product_tag;
   end
 

@@ -58,7 +58,9 @@ module bnr_dct_row (
   logic signed [16:0] outer_49;
   logic signed [16:0] inner_118;
   logic signed [16:0] inner_49;
-  logic signed [16:0] odd_half [8];
+  // Keep the odd half sums packed. As an array that is read only in pairs, synthesis merges them into two
+  // 68-bit words named odd_half[0] and odd_half[1], which the RTL comparison takes for elements 0 and 1.
+  logic        [7:0][16:0] odd_half;
   logic               product_valid;
   logic        [6:0]  product_tag;
 
@@ -161,10 +163,10 @@ module bnr_dct_row (
     even_sum[1] <= 18'(outer_118) + 18'(inner_49);
     even_sum[2] <= times_91(even_alternate_q);
     even_sum[3] <= 18'(outer_49) - 18'(inner_118);
-    odd_sum[0] <= 18'(odd_half[0]) + 18'(odd_half[1]);
-    odd_sum[1] <= 18'(odd_half[2]) - 18'(odd_half[3]);
-    odd_sum[2] <= 18'(odd_half[4]) + 18'(odd_half[5]);
-    odd_sum[3] <= 18'(odd_half[6]) + 18'(odd_half[7]);
+    odd_sum[0] <= 18'(signed'(odd_half[0])) + 18'(signed'(odd_half[1]));
+    odd_sum[1] <= 18'(signed'(odd_half[2])) - 18'(signed'(odd_half[3]));
+    odd_sum[2] <= 18'(signed'(odd_half[4])) + 18'(signed'(odd_half[5]));
+    odd_sum[3] <= 18'(signed'(odd_half[6])) + 18'(signed'(odd_half[7]));
     sum_tag <= product_tag[5:0];
   end
 

@@ -49,7 +49,11 @@ module bnr_pixel_ctrl
 
   // Beats to the horizontal filter
   output logic             beat_valid,
+  // Keep the window selects binary. Synthesis takes them for state machines and recodes them one-hot under
+  // the same names, so the RTL comparison pairs beat_p_source[1:0] with the wrong bits.
+  (* fsm_encoding = "none" *)
   output logic [1:0]       beat_p_source,
+  (* fsm_encoding = "none" *)
   output logic [1:0]       beat_q_source,
   output logic [1:0]       beat_d_slot,
   output logic [1:0]       beat_column,
