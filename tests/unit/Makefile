@@ -120,5 +120,3 @@ qest-scorers: qest-vectors
 	  sed 's/parameter int SCORERS = [0-9]*;/parameter int SCORERS = '$$count';/' $(RTL)/bnr_pkg.sv > $(HIST_BUILD)/scorers$$count/bnr_pkg.sv; \
 	  $(MAKE) --no-print-directory qest-verilator QEST_PKG=$(HIST_BUILD)/scorers$$count/bnr_pkg.sv HIST_BUILD=$(HIST_BUILD)/scorers$$count || status=1; \
 	done; exit $$status
-
-include dct.mk
