@@ -5,7 +5,7 @@ PYTHON ?= python3
 JOBS ?= 8
 CONFIG := signoff/slaney_bnr.toml
 
-.PHONY: all ci cases model-test unit bench bench-mutants early test-scorers handoff signoff
+.PHONY: all ci cases model-test unit bench bench-mutants early test-scorers handoff handoff-views signoff
 
 all: ci
 
@@ -41,12 +41,26 @@ early: gplace
 
 -include flow/flow.mk
 
-# Views for chip integration, one corner a session
+# Views for chip integration, each corner and mode in a session of its own
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
+HANDOFF_WORK ?= $(CURDIR)/build/handoff-work
+HANDOFF_SESSION = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_RESULTS=$(FLOW_RESULTS) \
+	PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) openroad -threads $(NUM_CORES) -no_splash -exit $(CURDIR)/flow/handoff.tcl
+
 handoff: final
+	$(MAKE) --no-print-directory handoff-views
+
+# The views alone, from the database in FLOW_RESULTS, with no flow stage run
+handoff-views:
+	test -f $(FLOW_RESULTS)/6_final.odb
+	rm -f $(HANDOFF_DIR)/slaney_bnr_slow.spef $(HANDOFF_DIR)/slaney_bnr_fast.spef
 	for corner in slow fast; do \
-		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RESULTS=$(FLOW_RESULTS) PROJECT_DIR=$(CURDIR) \
-		openroad -no_splash -exit flow/handoff.tcl || exit 1; \
+		for mode in func shift; do \
+			HANDOFF_STEP=model HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(HANDOFF_SESSION) || exit 1; \
+		done; \
+	done
+	for mode in func bist shift; do \
+		HANDOFF_STEP=sdc HANDOFF_CORNER=slow HANDOFF_MODE=$$mode $(HANDOFF_SESSION) || exit 1; \
 	done
 	SCAN_DATABASE=$(FLOW_RESULTS)/6_final.odb SCAN_DESCRIPTION=$(HANDOFF_DIR)/scan_chains.txt \
 		openroad -no_init -no_splash -exit flow/scan_chains.tcl
