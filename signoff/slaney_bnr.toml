@@ -88,6 +88,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped and stitched on the placed database"
 
+# Hand-off views, committed from the release run and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
+
 # IR drop at the macros' full-load power
 [power]
 mode = "func"
