@@ -1,14 +1,21 @@
 Slaney-BNR integration notes
 ============================
 
-These notes are for the SoC team that places ``slaney_bnr`` in the strip between the video decoder and the display
-scaler. The interface document gives the behaviour at the ports and registers. This document gives what you need to
-place, connect, time and test the block.
+``slaney_bnr`` is one flat ASAP7 block of 418.77 x 139.59 um for the strip between the video decoder to the north and
+the display scaler to the south. It contains 16 SRAM macros, memory BIST and 16 scan chains, runs its core at 1.0 GHz
+and is configured over APB. These notes give what you need to place, connect, time, power and test it. The behaviour
+at the ports and registers is in the Slaney-BNR interface document, and the test procedures are in the Slaney-BNR test
+guide.
+
+The figures below come from run r05, the latest routed run, which is not signed off (see Open items). Every macro
+has a typical-only timing and power view, so timing, power and IR figures are estimates. The released views will come
+from a later run and replace these figures.
 
 Views
 -----
 
-``make handoff`` writes the views of the routed block into ``build/handoff/``:
+``make handoff`` builds the views of the routed block into ``build/handoff/``. ``make handoff-views
+FLOW_RESULTS=FOLDER`` builds them from the flow results in FOLDER without running any flow stage.
 
 .. list-table::
    :header-rows: 1
@@ -16,22 +23,70 @@ Views
    * - File
      - Contents
    * - ``slaney_bnr.gds``
-     - Layout, with the 16 macros as instances of the kit's macro cells
+     - Layout. The 16 macros are instances of the kit's macro cells (fakeram7_256x256, fakeram7_128x64,
+       fakeregfile_64x64), which are empty in the block's GDS, so your stream-out must merge the macro layouts.
    * - ``slaney_bnr.lef``
-     - Abstract with pins and obstructions, M1 to M9
-   * - ``slaney_bnr_slow.lib``, ``slaney_bnr_fast.lib``
-     - Timing models at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF)
+     - Abstract with the pins as placed and obstructions on M1 to M9
+   * - ``slaney_bnr_func_slow.lib``, ``slaney_bnr_func_fast.lib``
+     - Timing models of mode ``func`` at SS (0.63 V, 100 C) and FF
+   * - ``slaney_bnr_shift_slow.lib``, ``slaney_bnr_shift_fast.lib``
+     - Timing models of mode ``shift``, for the scan ports at the top
    * - ``slaney_bnr.v``
-     - Final netlist
+     - Final netlist, without taps, fill and decaps
    * - ``slaney_bnr_slow.spef``, ``slaney_bnr_fast.spef``
-     - Parasitics of the routed block
-   * - ``slaney_bnr.sdc``
-     - Functional-mode constraints as the block was timed
+     - Parasitics of the routed block at each corner
+   * - ``slaney_bnr_func.sdc``, ``slaney_bnr_bist.sdc``, ``slaney_bnr_shift.sdc``
+     - Constraints of each mode as the block was signed off, with every reference resolved to a pin of the netlist
    * - ``scan_chains.txt``
-     - Scan chains: order, length and polarity of each
+     - Scan chain description (see the test guide)
 
-Each timing model is written in an OpenROAD session with only its own corner loaded, and with the input drivers
-removed, so that neither the slow clock-to-output nor the driver's delay is counted into the fast view.
+The LEF and the four Liberty files are also committed in ``views/``, for now those of run r05.
+
+Each timing model is written in an OpenROAD session of its own corner and mode, from the mode's constraints without
+input drivers and output loads. With both corners loaded the fast model would take the slow clock-to-output, every
+arc would count the driver of the clock port, and each output arc would count its load twice. The models contain no
+OCV derate. They include the block's clock tree, which each model also gives as the clock tree paths of its clock
+pins:
+
+.. list-table:: Clock tree paths of the models, run r05 (ps, rising edge)
+   :header-rows: 1
+
+   * - Model
+     - ``clk`` earliest
+     - ``clk`` latest
+     - ``pclk`` earliest
+     - ``pclk`` latest
+   * - ``func``, SS
+     - 237
+     - 481
+     - 128
+     - 148
+   * - ``func``, FF
+     - 150
+     - 315
+     - 82
+     - 95
+   * - ``shift``, SS
+     - 237
+     - 869
+     -
+     -
+   * - ``shift``, FF
+     - 150
+     - 541
+     -
+     -
+
+Time the top with propagated clocks. On an ideal clock OpenSTA takes these tree delays back out of the model's arcs.
+The late ``clk`` path of ``shift`` is long because the APB registers then take ``clk`` through the test clock
+multiplexer and the APB side's tree.
+
+The run record "Abstract against block timing at the ports, run r05" compares the models with the block's own
+timing at every port. Setup and hold at the inputs agree exactly, and the late clock-to-output within 14 ps. Each
+output has one clock-to-output arc, though, taken from its latest path, so the models show the earliest change of an
+output too late: by 143 ps on ``s_axis_tready``, 99 ps on ``m_axis_tvalid`` and up to 27 ps on the others at SS. Time
+the hold of the registers that capture the block's outputs flat, from the netlist and the SPEF, or allow that much.
+The models also carry no OCV of the block's own clock tree, so sign off the top flat.
 
 Placement and pins
 ------------------
@@ -39,10 +94,334 @@ Placement and pins
 The block is a 3:1 rectangle with its long axis east-west. The pixel input pins lie on the north edge west of the
 line buffers, facing the decoder. The pixel output pins lie on the south edge in the east half, facing the scaler.
 APB, BIST and scan pins lie on the west edge. ``clk`` and ``rst_n`` enter on the north edge at the mouth of the
-westernmost line-buffer channel, where the block's clock tree has its root.
+westernmost line-buffer channel, where the block's clock tree has its root. Pins on the north and south edges are on
+M5, those on the west edge on M4.
 
-Signals use M1 to M7. M8 and M9 carry power only, and the M9 straps are the block's supply pins for VDD and VSS. Feed
-them from the SoC grid at every strap crossing that your bump plan allows.
+.. Pin tables begin
+
+Written by ``scripts/lef_pins.py`` from ``slaney_bnr.lef`` of run r05. The block is 418.77 x 139.59 um. Coordinates
+are pin centres in um from its lower left corner, and each edge lists its pins west to east or north to south.
+
+.. csv-table:: North edge, 38 pins
+   :header: Pin, Direction, Layer, x, y
+
+   ``s_axis_tdata[0]``, input, M5, 61.836, 139.548
+   ``s_axis_tdata[5]``, input, M5, 61.932, 139.548
+   ``s_axis_tdata[15]``, input, M5, 62.028, 139.548
+   ``s_axis_tdata[7]``, input, M5, 62.124, 139.548
+   ``s_axis_tdata[22]``, input, M5, 62.220, 139.548
+   ``s_axis_tdata[19]``, input, M5, 62.316, 139.548
+   ``s_axis_tdata[14]``, input, M5, 62.412, 139.548
+   ``s_axis_tvalid``, input, M5, 62.508, 139.548
+   ``s_axis_tdata[9]``, input, M5, 62.604, 139.548
+   ``s_axis_tdata[27]``, input, M5, 62.700, 139.548
+   ``s_axis_tdata[30]``, input, M5, 62.796, 139.548
+   ``s_axis_tdata[28]``, input, M5, 62.892, 139.548
+   ``s_axis_tdata[25]``, input, M5, 62.988, 139.548
+   ``s_axis_tdata[12]``, input, M5, 63.084, 139.548
+   ``s_axis_tdata[1]``, input, M5, 63.180, 139.548
+   ``s_axis_tdata[17]``, input, M5, 63.276, 139.548
+   ``s_axis_tdata[6]``, input, M5, 63.372, 139.548
+   ``s_axis_tdata[11]``, input, M5, 63.468, 139.548
+   ``s_axis_tdata[29]``, input, M5, 63.564, 139.548
+   ``s_axis_tready``, output, M5, 63.660, 139.548
+   ``s_axis_tdata[23]``, input, M5, 63.756, 139.548
+   ``s_axis_tdata[13]``, input, M5, 63.852, 139.548
+   ``s_axis_tdata[18]``, input, M5, 63.948, 139.548
+   ``s_axis_tdata[3]``, input, M5, 64.044, 139.548
+   ``s_axis_tdata[2]``, input, M5, 64.140, 139.548
+   ``s_axis_tdata[16]``, input, M5, 64.236, 139.548
+   ``s_axis_tdata[26]``, input, M5, 64.332, 139.548
+   ``s_axis_tlast``, input, M5, 64.428, 139.548
+   ``s_axis_tuser``, input, M5, 64.524, 139.548
+   ``s_axis_tdata[21]``, input, M5, 64.620, 139.548
+   ``s_axis_tdata[10]``, input, M5, 64.716, 139.548
+   ``s_axis_tdata[31]``, input, M5, 64.812, 139.548
+   ``s_axis_tdata[20]``, input, M5, 64.908, 139.548
+   ``s_axis_tdata[4]``, input, M5, 65.004, 139.548
+   ``s_axis_tdata[8]``, input, M5, 65.100, 139.548
+   ``s_axis_tdata[24]``, input, M5, 65.196, 139.548
+   ``rst_n``, input, M5, 208.764, 139.494
+   ``clk``, input, M5, 209.772, 139.494
+
+.. csv-table:: South edge, 36 pins
+   :header: Pin, Direction, Layer, x, y
+
+   ``m_axis_tvalid``, output, M5, 209.388, 0.042
+   ``m_axis_tready``, input, M5, 209.484, 0.042
+   ``m_axis_tdata[29]``, output, M5, 251.820, 0.042
+   ``m_axis_tdata[21]``, output, M5, 251.916, 0.042
+   ``m_axis_tdata[26]``, output, M5, 252.012, 0.042
+   ``m_axis_tdata[24]``, output, M5, 252.396, 0.042
+   ``m_axis_tdata[28]``, output, M5, 252.492, 0.042
+   ``m_axis_tdata[22]``, output, M5, 252.588, 0.042
+   ``m_axis_tdata[25]``, output, M5, 252.684, 0.042
+   ``m_axis_tdata[30]``, output, M5, 253.068, 0.042
+   ``m_axis_tdata[27]``, output, M5, 253.356, 0.042
+   ``m_axis_tdata[23]``, output, M5, 253.836, 0.042
+   ``m_axis_tlast``, output, M5, 260.748, 0.042
+   ``m_axis_tuser``, output, M5, 263.052, 0.042
+   ``m_axis_tdata[31]``, output, M5, 266.796, 0.042
+   ``m_axis_tdata[0]``, output, M5, 272.652, 0.042
+   ``m_axis_tdata[19]``, output, M5, 273.804, 0.042
+   ``m_axis_tdata[20]``, output, M5, 274.188, 0.042
+   ``m_axis_tdata[1]``, output, M5, 275.628, 0.042
+   ``m_axis_tdata[3]``, output, M5, 277.452, 0.042
+   ``m_axis_tdata[18]``, output, M5, 278.220, 0.042
+   ``m_axis_tdata[17]``, output, M5, 280.620, 0.042
+   ``m_axis_tdata[2]``, output, M5, 280.716, 0.042
+   ``m_axis_tdata[4]``, output, M5, 281.964, 0.042
+   ``m_axis_tdata[16]``, output, M5, 283.308, 0.042
+   ``m_axis_tdata[5]``, output, M5, 283.788, 0.042
+   ``m_axis_tdata[15]``, output, M5, 286.284, 0.042
+   ``m_axis_tdata[7]``, output, M5, 286.668, 0.042
+   ``m_axis_tdata[6]``, output, M5, 287.724, 0.042
+   ``m_axis_tdata[9]``, output, M5, 288.588, 0.042
+   ``m_axis_tdata[8]``, output, M5, 288.780, 0.042
+   ``m_axis_tdata[10]``, output, M5, 288.876, 0.042
+   ``m_axis_tdata[14]``, output, M5, 289.068, 0.042
+   ``m_axis_tdata[12]``, output, M5, 294.924, 0.042
+   ``m_axis_tdata[11]``, output, M5, 295.596, 0.042
+   ``m_axis_tdata[13]``, output, M5, 295.788, 0.042
+
+.. csv-table:: West edge, 121 pins
+   :header: Pin, Direction, Layer, x, y
+
+   ``apb_addr[0]``, input, M4, 0.042, 138.732
+   ``apb_addr[1]``, input, M4, 0.042, 138.636
+   ``apb_wdata[25]``, input, M4, 0.042, 138.540
+   ``apb_wdata[26]``, input, M4, 0.042, 138.444
+   ``apb_wdata[27]``, input, M4, 0.042, 138.348
+   ``apb_wdata[28]``, input, M4, 0.042, 138.252
+   ``apb_wdata[29]``, input, M4, 0.042, 138.156
+   ``apb_wdata[30]``, input, M4, 0.042, 138.060
+   ``apb_wdata[31]``, input, M4, 0.042, 137.964
+   ``scan_en``, input, M4, 0.042, 137.868
+   ``scan_out[15]``, output, M4, 0.042, 125.580
+   ``scan_in[15]``, input, M4, 0.042, 119.436
+   ``scan_out[14]``, output, M4, 0.042, 112.428
+   ``scan_in[14]``, input, M4, 0.042, 109.068
+   ``scan_out[13]``, output, M4, 0.042, 105.708
+   ``scan_in[13]``, input, M4, 0.042, 101.196
+   ``scan_out[12]``, output, M4, 0.042, 94.668
+   ``scan_in[12]``, input, M4, 0.042, 88.332
+   ``scan_out[11]``, output, M4, 0.042, 87.564
+   ``scan_in[11]``, input, M4, 0.042, 79.692
+   ``scan_out[10]``, output, M4, 0.042, 74.700
+   ``scan_in[10]``, input, M4, 0.042, 70.476
+   ``scan_out[9]``, output, M4, 0.042, 66.252
+   ``scan_in[9]``, input, M4, 0.042, 64.140
+   ``apb_slverr``, output, M4, 0.042, 61.932
+   ``scan_mode``, input, M4, 0.042, 61.836
+   ``pclk``, input, M4, 0.042, 61.740
+   ``presetn``, input, M4, 0.042, 61.644
+   ``apb_sel``, input, M4, 0.042, 61.548
+   ``apb_ready``, output, M4, 0.042, 61.452
+   ``apb_enable``, input, M4, 0.042, 61.356
+   ``apb_addr[3]``, input, M4, 0.042, 61.260
+   ``apb_addr[4]``, input, M4, 0.042, 61.164
+   ``apb_addr[5]``, input, M4, 0.042, 61.068
+   ``apb_addr[11]``, input, M4, 0.042, 60.972
+   ``apb_addr[9]``, input, M4, 0.042, 60.876
+   ``apb_addr[10]``, input, M4, 0.042, 60.780
+   ``apb_addr[6]``, input, M4, 0.042, 60.684
+   ``apb_addr[2]``, input, M4, 0.042, 60.588
+   ``apb_write``, input, M4, 0.042, 60.492
+   ``apb_addr[7]``, input, M4, 0.042, 60.396
+   ``apb_addr[8]``, input, M4, 0.042, 60.300
+   ``apb_rdata[0]``, output, M4, 0.042, 59.724
+   ``bist_start``, input, M4, 0.042, 58.956
+   ``apb_wdata[22]``, input, M4, 0.042, 58.476
+   ``apb_wdata[24]``, input, M4, 0.042, 58.380
+   ``scan_out[8]``, output, M4, 0.042, 58.284
+   ``apb_wdata[0]``, input, M4, 0.042, 58.188
+   ``apb_wdata[1]``, input, M4, 0.042, 58.092
+   ``bist_mode``, input, M4, 0.042, 57.996
+   ``apb_wdata[23]``, input, M4, 0.042, 57.900
+   ``apb_rdata[1]``, output, M4, 0.042, 57.708
+   ``apb_rdata[3]``, output, M4, 0.042, 57.132
+   ``apb_rdata[4]``, output, M4, 0.042, 56.844
+   ``apb_rdata[2]``, output, M4, 0.042, 56.172
+   ``apb_rdata[31]``, output, M4, 0.042, 55.884
+   ``apb_rdata[10]``, output, M4, 0.042, 55.788
+   ``apb_rdata[5]``, output, M4, 0.042, 55.692
+   ``apb_rdata[6]``, output, M4, 0.042, 55.596
+   ``bist_fail``, output, M4, 0.042, 55.500
+   ``bist_done``, output, M4, 0.042, 55.404
+   ``apb_rdata[8]``, output, M4, 0.042, 55.308
+   ``apb_rdata[30]``, output, M4, 0.042, 55.212
+   ``apb_rdata[18]``, output, M4, 0.042, 55.116
+   ``apb_rdata[29]``, output, M4, 0.042, 55.020
+   ``apb_rdata[22]``, output, M4, 0.042, 54.924
+   ``apb_rdata[7]``, output, M4, 0.042, 54.828
+   ``apb_rdata[12]``, output, M4, 0.042, 54.732
+   ``apb_rdata[17]``, output, M4, 0.042, 54.636
+   ``apb_rdata[19]``, output, M4, 0.042, 54.540
+   ``apb_rdata[25]``, output, M4, 0.042, 54.444
+   ``apb_rdata[26]``, output, M4, 0.042, 54.348
+   ``apb_rdata[24]``, output, M4, 0.042, 54.252
+   ``apb_rdata[27]``, output, M4, 0.042, 54.156
+   ``apb_rdata[16]``, output, M4, 0.042, 54.060
+   ``apb_rdata[23]``, output, M4, 0.042, 53.964
+   ``apb_rdata[9]``, output, M4, 0.042, 53.868
+   ``apb_rdata[28]``, output, M4, 0.042, 53.772
+   ``apb_rdata[21]``, output, M4, 0.042, 53.676
+   ``apb_rdata[15]``, output, M4, 0.042, 53.580
+   ``apb_rdata[14]``, output, M4, 0.042, 53.484
+   ``apb_rdata[20]``, output, M4, 0.042, 52.908
+   ``apb_rdata[11]``, output, M4, 0.042, 52.716
+   ``apb_rdata[13]``, output, M4, 0.042, 52.620
+   ``apb_wdata[19]``, input, M4, 0.042, 51.468
+   ``apb_wdata[21]``, input, M4, 0.042, 51.372
+   ``apb_wdata[4]``, input, M4, 0.042, 51.276
+   ``apb_wdata[20]``, input, M4, 0.042, 51.180
+   ``apb_wdata[18]``, input, M4, 0.042, 51.084
+   ``apb_wdata[17]``, input, M4, 0.042, 50.988
+   ``apb_wdata[12]``, input, M4, 0.042, 50.892
+   ``apb_wdata[11]``, input, M4, 0.042, 50.700
+   ``apb_wdata[2]``, input, M4, 0.042, 50.412
+   ``scan_in[8]``, input, M4, 0.042, 50.316
+   ``apb_wdata[16]``, input, M4, 0.042, 50.124
+   ``apb_wdata[15]``, input, M4, 0.042, 50.028
+   ``apb_wdata[3]``, input, M4, 0.042, 49.932
+   ``apb_wdata[14]``, input, M4, 0.042, 49.740
+   ``apb_wdata[7]``, input, M4, 0.042, 49.452
+   ``apb_wdata[8]``, input, M4, 0.042, 49.164
+   ``apb_wdata[13]``, input, M4, 0.042, 49.068
+   ``apb_wdata[6]``, input, M4, 0.042, 48.972
+   ``apb_wdata[9]``, input, M4, 0.042, 48.876
+   ``apb_wdata[5]``, input, M4, 0.042, 48.780
+   ``apb_wdata[10]``, input, M4, 0.042, 48.684
+   ``scan_out[7]``, output, M4, 0.042, 48.588
+   ``scan_in[7]``, input, M4, 0.042, 47.340
+   ``scan_out[6]``, output, M4, 0.042, 45.900
+   ``scan_in[6]``, input, M4, 0.042, 43.596
+   ``scan_out[5]``, output, M4, 0.042, 41.388
+   ``scan_in[5]``, input, M4, 0.042, 38.700
+   ``scan_out[4]``, output, M4, 0.042, 35.916
+   ``scan_in[4]``, input, M4, 0.042, 34.476
+   ``scan_out[3]``, output, M4, 0.042, 32.076
+   ``scan_in[3]``, input, M4, 0.042, 27.756
+   ``scan_out[2]``, output, M4, 0.042, 23.916
+   ``scan_in[2]``, input, M4, 0.042, 18.636
+   ``scan_out[1]``, output, M4, 0.042, 15.564
+   ``scan_in[1]``, input, M4, 0.042, 12.876
+   ``scan_out[0]``, output, M4, 0.042, 9.420
+   ``scan_in[0]``, input, M4, 0.042, 8.556
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - Left edges x (um)
+   * - ``VSS``
+     - M9
+     - 19
+     - 1.600
+     - 21.60
+     - 6.44 to 395.24
+   * - ``VDD``
+     - M9
+     - 19
+     - 1.600
+     - 21.60
+     - 8.44 to 397.24
+
+.. Pin tables end
+
+Keep-outs
+~~~~~~~~~
+
+The LEF obstructs M1 to M9 from x = 0 to 415.53 um over the whole height, so route no top-level wire across the
+block. The last 3.24 um at the east edge is the core margin and holds no shape of the block. Signals inside the block
+use M1 to M7, and M8 and M9 carry its power grid. Inside the block every macro has a 1 um halo, and soft placement
+blockages close the mouths of the three line-buffer channels, so none of these constrain the top.
+
+Port budgets
+------------
+
+The block was signed off with these external delays. Each counts from the mean clock arrival over the block's
+registers, not from the clock pin. In run r05, with a BUFx2_ASAP7_75t_R driving each clock pin, that mean was 472 ps
+after the edge at ``clk`` and 205 ps after the edge at ``pclk`` at SS, and 276 and 109 ps at FF. Balance the clocks
+of the registers that face the block to those arrivals. The delays of the pixel and APB ports are the
+specification's, and those of the BIST and scan ports are the block's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Modes
+     - Clock
+     - Input delay, max and min
+     - Output delay, max and min
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast`` in, ``s_axis_tready`` out
+     - all
+     - ``clk``
+     - 400 ps, 0
+     - 400 ps, 0
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast`` out, ``m_axis_tready`` in
+     - all
+     - ``clk``
+     - 450 ps, 0
+     - 450 ps, 0
+   * - ``apb_*``
+     - ``func``, ``bist``
+     - ``pclk``
+     - 5 ns, 0
+     - 5 ns, 0
+   * - ``apb_*``
+     - ``shift``
+     - ``clk``
+     - 5 ns, 0
+     - 5 ns, 0
+   * - ``bist_start`` in, ``bist_done``, ``bist_fail`` out
+     - all
+     - ``clk``
+     - 500 ps, 0
+     - 500 ps, 0
+   * - ``scan_in``, ``scan_out``
+     - ``func``, ``bist``
+     - ``clk``
+     - 500 ps, 0
+     - 500 ps, 0
+   * - ``scan_in``, ``scan_out``
+     - ``shift``
+     - ``clk``
+     - 2 ns, 0
+     - 2 ns, 0
+   * - ``bist_mode``, ``scan_mode``, ``scan_en``
+     - static in each mode
+     - 
+     - held by case analysis (``bist_mode`` has 500 ps in ``shift``)
+     -
+   * - ``rst_n``, ``presetn``
+     - all
+     - asynchronous
+     - at most 1 ns to the reset synchronizers, no hold
+     -
+
+.. list-table:: Environment assumed at every port
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Driver of every input, clocks included
+     - BUFx2_ASAP7_75t_R
+   * - Load on ``s_axis_tready`` (the decoder abuts)
+     - 4 fF
+   * - Load on every other output
+     - 10 fF
+   * - Clock uncertainty, every clock
+     - 30 ps setup, 8 ps hold
+   * - On-chip variation
+     - 5% early and late on cells and nets, 10% on the macros (typical-only views)
+
+The sign-off limits lock the pixel and APB delays, the clock periods and the uncertainties. A top that gives the block
+a weaker driver, a larger load or less time than this table must time the ports again.
 
 Clocks and resets
 -----------------
@@ -54,48 +433,62 @@ Clocks and resets
      - Period
      - Notes
    * - ``clk``
-     - 1.0 ns (``func``, ``bist``), 10 ns (``shift``)
-     - Drives every flip-flop in ``shift``, the ``pclk`` domain through the block's test clock multiplexer
+     - 1.0 ns in ``func`` and ``bist``, 10 ns in ``shift``
+     - Core clock. In ``shift`` it also clocks the ``pclk`` domain through the block's test clock multiplexer.
    * - ``pclk``
      - 10 ns
-     - Asynchronous to ``clk``. Every crossing is synchronized inside the block.
-
-``rst_n`` and ``presetn`` may be asserted at any time and must stay low for at least 50 ns. Each is released through a
-synchronizer inside the block, so you don't need to synchronize them.
-
-Port budgets
-------------
-
-The block was timed with these external delays, against the mean clock arrival at its port registers:
+     - APB clock, asynchronous to ``clk``. Every crossing is synchronized inside the block.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Input and output delay
-     - Driver and load
-   * - ``s_axis_*``
-     - 400 ps on ``clk``
-     - BUFx2_ASAP7_75t_R, 4 fF on ``s_axis_tready``
-   * - ``m_axis_*``
-     - 450 ps on ``clk``
-     - BUFx2_ASAP7_75t_R, 10 fF
-   * - ``apb_*``
-     - 5 ns on ``pclk``
-     - BUFx2_ASAP7_75t_R, 10 fF
-   * - ``bist_start``, ``bist_done``, ``bist_fail``
-     - 500 ps on ``clk``
-     - BUFx2_ASAP7_75t_R, 10 fF
-   * - ``scan_in``, ``scan_out``
-     - 2 ns on ``clk`` in ``shift``
-     - BUFx2_ASAP7_75t_R, 10 fF
+   * - Reset
+     - Domain
+     - Minimum length
+   * - ``rst_n``
+     - core (``clk``)
+     - 50 ns (five ``pclk`` periods) low, alone or together with ``presetn``, with both clocks running
+   * - ``presetn``
+     - APB (``pclk``)
+     - 50 ns, as for ``rst_n``
 
-``bist_mode``, ``scan_mode`` and ``scan_en`` are static in each mode.
+Both resets are active low and may be asserted at any time. Each is released through a synchronizer in its own
+domain, so you need not synchronize them.
+
+Test pins
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - ``func``
+     - ``bist``
+     - ``shift``
+   * - ``bist_mode``
+     - 0
+     - 1
+     - 0
+   * - ``scan_mode``
+     - 0
+     - 0
+     - 1
+   * - ``scan_en``
+     - 0
+     - 0
+     - 1 (0 for capture)
+
+The test guide gives the BIST sequence, the chain description and the shift procedure.
 
 Power
 -----
 
-The IR-drop analysis used these macro powers at full load, from the specification:
+The block's supply pins are its M9 straps, 1.6 um wide, VDD and VSS side by side and each net at a pitch of 21.6 um
+across the whole block (the pin tables above list them). Inside the block, M1 and M2 rails run along the rows, with
+straps on M5 (0.12 um at 5.4 um, joined to the macros' M4 supply pins), M6 (0.288 um at 5.4 um), M7 (0.544 um at
+10.8 um) and M8 and M9 (1.6 um at 21.6 um). Connect the M9 straps to the SoC's bumps from above.
+
+The IR analysis of the block used these macro powers at full load, from the specification:
 
 .. list-table::
    :header-rows: 1
@@ -103,24 +496,86 @@ The IR-drop analysis used these macro powers at full load, from the specificatio
    * - Macro
      - Instances
      - Power each
+     - Total
    * - fakeram7_256x256
      - 6
      - 5.0 mW
+     - 30.0 mW
    * - fakeram7_128x64
      - 2
      - 1.5 mW
+     - 3.0 mW
    * - fakeregfile_64x64
      - 8
      - 1.0 mW
+     - 8.0 mW
 
-The static IR-drop limit of 3% per rail is shared between the block and the SoC grid above it, since their drops add.
+These are estimates, since the kit gives the macros only typical views without real power data.
 
-Test
-----
+The sign-off power analysis of run r05 measured 138.1 mW on the workload run of the bench (mode ``func``, typical
+corner, activity of the final netlist, extracted parasitics). This is an estimate, because its macro share is the
+macros' typical-only Liberty power:
 
-Memory BIST runs in ``bist_mode`` from ``bist_start`` or the BIST_CTRL register and tests all 16 macros at once in
-about 5,200 cycles. Per-macro results are in BIST_FAIL.
+.. list-table:: Power at the workload, run r05 (estimate)
+   :header-rows: 1
 
-In ``shift`` (``scan_mode`` and ``scan_en`` high) the 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` on ``clk``.
-Every scan flip-flop is an SDFH cell with only a QN output, so each stage inverts. ``scan_chains.txt`` lists each
-chain's cells in shift order with the number of inversions. The macros are disabled while ``scan_mode`` is high.
+   * - Part
+     - Power
+   * - Macros
+     - 107.7 mW
+   * - Clock tree
+     - 11.3 mW
+   * - Flip-flops
+     - 12.6 mW
+   * - Other logic
+     - 6.5 mW
+   * - Total (of which leakage 2.1 mW)
+     - 138.1 mW
+
+The block's own static IR drop in run r05 was 5.13% on VDD and 3.97% on VSS, with feed points on the M9 straps
+under VDD and VSS bumps 43.2 um apart. That is over the specification's 3%, which the block and the SoC grid share.
+
+IR budget
+~~~~~~~~~
+
+**Reserved.** The split of the 3% static IR-drop limit between the block and the SoC grid, and the bump pattern that
+the block's figure assumes, will be given here by the power-grid work. Until then no split is agreed.
+
+Open items
+----------
+
+These items of run r05 are still open. All but the last stand in the sign-off's list of open items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure (run r05)
+     - What it means for you
+   * - Setup in ``func`` and ``bist``
+     - -44.1 ps at SS on 19 endpoints inside the horizontal-edge filter
+     - None at the ports. The block does not yet close 1.0 GHz at SS.
+   * - Hold in ``func`` and ``bist``
+     - -0.25 ps at FF on one internal endpoint
+     - None at the ports
+   * - Hold in ``shift``
+     - -490 ps at SS on 122 chain links into the APB registers
+     - Scan shift can fail at silicon until this is repaired. The shift simulation passes because it has no delays.
+   * - Slew and port buffering
+     - 189 pins over the slew limit at SS (0.84 ns worst), on the ``scan_mode`` and ``bist_mode`` nets, and no
+       port buffer on ``bist_mode``
+     - Drive ``bist_mode`` and ``scan_mode`` as static pins.
+   * - Port skew
+     - 56.4 ps against 50 on 6 of 118 port registers at SS
+     - The port budgets above hold against the mean arrival, with that spread.
+   * - Static IR drop
+     - VDD 5.13%, VSS 3.97%, against 3%
+     - The block needs its grid changed, and the IR budget above is not yet agreed.
+   * - Size
+     - 73,788 cells after synthesis against the planned 50,000
+     - None
+   * - Early clock-to-output in the models
+     - Up to 143 ps later than the block on ``s_axis_tready`` at SS
+     - Time the hold at the block's outputs flat (see Views).
+
+The views of the released run will replace those of run r05, and this document's figures with them.
