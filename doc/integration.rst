@@ -538,8 +538,14 @@ under VDD and VSS bumps 43.2 um apart. That is over the specification's 3%, whic
 IR budget
 ~~~~~~~~~
 
-**Reserved.** The split of the 3% static IR-drop limit between the block and the SoC grid, and the bump pattern that
-the block's figure assumes, will be given here by the power-grid work. Until then no split is agreed.
+The block is held to 3% of the 0.7 V supply (21 mV) of static drop on each rail, measured from ideal sources at the
+feed points listed under ``[power]`` in ``signoff/slaney_bnr.toml``. The feed points assume one VDD and one VSS bump
+every 43.2 um in both directions on the block's M9 straps (VDD at x = 9.24 + 43.2k um, VSS at x = 28.84 + 43.2k um,
+rows at y = 25.5, 68.7 and 111.9 um), each a 16 um pad joined to its strap at three points 6 um apart. Your bumps,
+package and any grid above M9 must deliver each rail at those points from the chip's budget beyond the block's 3%,
+because the drops add. At full load the block draws about 197 mA a rail (138 mW, run r05's sign-off power), and up
+to about 10 mA through a single bump over the register files in the west third. The grid is derived in the plan
+(Power grid).
 
 Open items
 ----------
