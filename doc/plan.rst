@@ -553,3 +553,24 @@ the wrapper flip-flops is sized at the fast corner:
 A lead of 60 to 80 ps at the fast corner leaves 27 to 47 ps of hold margin on about 2,900 macro inputs, which would
 otherwise each need a hold buffer, and gives the same time back to the read paths. ``flow/cts.tcl`` hangs each macro
 clock pin on the level of the register tree that gives that lead.
+
+After the tree, ``flow/cts.tcl`` also balances the port registers. Sign-off holds the registers on port paths within
+50 ps of their mean clock arrival at every corner. A port flip-flop more than 25 ps from the mean at the slow corner
+moves to a nearby leaf of the same clock gate that arrives nearer it, and an early one with no such leaf gets up to
+three buffers of its own ahead of its clock pin. The widest leaves (sinks over more than 40 um) are driven by BUFx16f,
+to hold clock-pin slew to 60 ps at the typical corner.
+
+Timing ECO
+~~~~~~~~~~
+
+The flow repairs timing against estimated wires. ``make eco`` (``flow/eco.tcl``) then repairs the routed database
+against its extracted wires, the view that sign-off takes, in three steps.
+
+#. The cells of every path with less than 5 ps of setup slack go to SLVT, a round at a time, up to four rounds. The
+   flavours share footprint and pins, so no wire changes.
+#. The cells of every path with less than 5 ps of hold slack go one flavour slower, up to twice, and so does its
+   launching flip-flop where that flip-flop's own setup paths keep 30 ps.
+#. An endpoint that still misses hold gets a delay cell (HB1xp67) ahead of it. Only these new cells are legalized,
+   and their nets are routed again, globally by increments and then in detail.
+
+Each step reports the slack before and after, and the stage writes ``5_route.odb``, which the finishing step reads.

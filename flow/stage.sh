@@ -11,7 +11,7 @@ while [ "$1" != "--" ]; do
   shift
 done
 shift
-order=(synth floorplan gplace place cts route final)
+order=(synth floorplan gplace place cts route eco final)
 
 # Hash the previous stamp, the config sections, the input files and the command
 mkdir -p "$stamps"
@@ -44,6 +44,11 @@ done
 
 echo "stage $stage: running (${hash:0:12})"
 start=$(date +%s)
+rm -f "$output"
 "$@"
+if [ ! -f "$output" ]; then
+  echo "stage $stage: failed, no $output" >&2
+  exit 1
+fi
 echo "$hash" > "$stamps/$stage.stamp"
 echo "stage $stage: done in $(( $(date +%s) - start )) s"
