@@ -179,6 +179,23 @@ March C- makes 10 operations an address. With the solid and the checkerboard bac
 address, and 256 addresses give 5,120 cycles with all 16 macros tested at once, against the limit of 25,000. Testing
 the macros one after another would take about 46,000 cycles.
 
+Scan
+~~~~
+
+Every flip-flop but the ten synchronizer stages is a scan flip-flop, stitched after global placement into 16 chains.
+The core is cut into 16 horizontal strips of equal flip-flop counts. Each chain runs east along the lower half of its
+strip and back west along the upper half, so that both ends face the west pins. Within a chain the ``clk`` registers
+come first and the ``pclk`` registers last, with a lock-up latch (DLLx1) between the two groups. The latch is
+transparent while the clock of the flip-flop ahead of it is low, so a bit reaches the ``pclk`` register half a shift
+period after it was launched, and any skew between the trees below 5 ns is covered. The latch adds no shift cycle. A
+chain starts on a ``clk`` register because the ``scan_in`` budget counts from the registers of ``clk``.
+
+In ``shift`` every ``scan_*`` port has the project's own budget of 0 to 2 ns against the mean clock arrival at the
+registers, ``scan_en`` included. ``scan_en`` is timed there as an input that switches between shift and capture, so
+its tree to every SE pin and the capture paths are both checked at 100 MHz. The flow holds every SE pin against the
+same minimum of 0 ns, and buffers ``scan_mode`` and ``bist_mode`` like any other input, because it times the
+functional mode with all three pins free.
+
 Clocks and resets
 -----------------
 
@@ -204,7 +221,8 @@ flip-flops and stay out of the scan chains.
 
 Register arrays that load rarely (the weight matrix and the settings) sit behind ICG clock gates (``bnr_clock_gate``),
 whose test enable is ``scan_en``. In ``scan_mode`` a test clock multiplexer (``bnr_clock_mux``) clocks the ``pclk``
-domain from ``clk``, so every chain has one clock and needs no lockup latch.
+domain from ``clk``, so every chain shifts on ``clk``. The ``pclk`` registers then sit behind the multiplexer and a
+tree of their own, and a lock-up latch joins the two trees wherever a chain passes from one to the other.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +237,7 @@ domain from ``clk``, so every chain has one clock and needs no lockup latch.
      - ``bist_mode`` = 1, ``scan_mode`` = 0, ``scan_en`` = 0
      - ``clk`` 1.0 GHz, ``pclk`` 100 MHz
    * - ``shift``
-     - ``scan_mode`` = 1, ``scan_en`` = 1
+     - ``scan_mode`` = 1, ``scan_en`` = 1 while shifting
      - ``clk`` 100 MHz on every flip-flop
 
 Floorplan
@@ -369,3 +387,11 @@ the wrapper flip-flops is sized at the fast corner:
 A lead of 60 to 80 ps at the fast corner leaves 27 to 47 ps of hold margin on about 2,900 macro inputs, which would
 otherwise each need a hold buffer, and gives the same time back to the read paths. ``flow/cts.tcl`` hangs each macro
 clock pin on the level of the register tree that gives that lead.
+
+In ``shift`` the ``pclk`` registers take ``clk`` through the test clock multiplexer and the ``pclk`` tree. The tree
+builder does not balance that path against the ``clk`` registers, and in run r05 it left the ``pclk`` registers about
+0.5 ns late at SS. Hold in ``shift`` then missed by up to 490 ps on 122 endpoints, the worst of them chain links from
+``clk`` registers into ``pclk`` registers. The chains therefore pass between the trees through a lock-up latch, which
+covers the skew whichever tree is earlier and does not depend on how the tree is built. The APB inputs and the
+capture paths from ``clk`` registers into ``pclk`` registers still see the skew in ``shift``, until the multiplexer's
+``clk`` input is hung on the level of the ``clk`` tree that balances the two.

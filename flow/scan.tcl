@@ -58,6 +58,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(DFF|SDF|DHL|DLL)} $master]} continue
   set name [$inst getName]
+  if {[string match scan_lockup* $name]} continue
   set excluded 0
   foreach pattern $unscanned_patterns {
     if {[string match $pattern $name]} {
@@ -137,6 +138,29 @@ if {$chains == 0 || [$block findBTerm "scan_out\[[expr {$chains - 1}]\]"] eq "NU
   error "Scan: found $chains scan inputs and no matching scan outputs"
 }
 
+# Find the source of the clock at a clock pin: a port, or the first cell up the net that is neither a buffer, an
+# inverter nor a clock gate
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [$inst getName]
+    }
+  }
+  return ""
+}
+
 # Cut the core into horizontal strips of equal flip-flop counts, south to north, one a chain
 set by_height {}
 foreach inst $scan_flops {
@@ -156,7 +180,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set middle [expr {[llength $strip] / 2}]
   set eastward [lsort -integer -index 1 [lrange $strip 0 [expr {$middle - 1}]]]
   set westward [lsort -integer -decreasing -index 1 [lrange $strip $middle end]]
-  set order [concat $eastward $westward]
+
+  # Take the flip-flops of clk first and those of any other tree after them, each group in that order. In shift
+  # mode the pclk domain is clocked from clk through the test clock multiplexer, behind its own tree, so the chain
+  # crosses between trees once, away from scan_in, whose budget counts from the registers of clk.
+  set groups [dict create clk {}]
+  foreach entry [concat $eastward $westward] {
+    dict lappend groups [clock_source [[lindex $entry 0] findITerm CLK]] $entry
+  }
+  set order [concat {*}[dict values $groups]]
 
   # Connect scan_in to the first flip-flop and each output to the next scan input
   set net [port_net $block "scan_in\[$chain\]"]
@@ -165,8 +197,30 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set wire 0
   set previous {}
+  set previous_source ""
+  set lockups 0
   foreach entry $order {
     lassign $entry inst x y
+
+    # Put a lock-up latch where the chain passes to another clock tree. It opens on the low phase of the clock
+    # that launched the bit, so the receiving flip-flop keeps half a shift period of hold against the skew
+    # between the trees, whichever arrives first.
+    set source [clock_source [$inst findITerm CLK]]
+    if {$previous ne "" && $source ne $previous_source} {
+      regexp {_ASAP7_75t_[A-Z]+$} [[$launch getMaster] getName] suffix
+      set lockup [odb::dbInst_create $block [$db findMaster DLLx1$suffix] "scan_lockup${chain}_$lockups"]
+      [$lockup findITerm D] connect $net
+      [$lockup findITerm CLK] connect [[$launch findITerm CLK] getNet]
+      set net [odb::dbNet_create $block "scan_lockup${chain}_${lockups}_q"]
+      [$lockup findITerm Q] connect $net
+      $lockup setLocation {*}$previous
+      $lockup setPlacementStatus PLACED
+      puts "Scan: chain $chain passes from $previous_source to $source through [$lockup getName]"
+      incr lockups
+    }
+    set previous_source $source
+    set launch $inst
+
     [$inst findITerm SI] connect $net
     if {$previous ne ""} {
       set wire [expr {$wire + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
@@ -192,8 +246,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   set bottom [expr {[lindex $strip 0 2] / double($dbu)}]
   set top [expr {[lindex $strip end 2] / double($dbu)}]
-  puts [format "Scan: chain %2d, %d flip-flops, y %.1f to %.1f um, %.0f um from flip-flop to flip-flop" \
-    $chain [llength $order] $bottom $top [expr {$wire / double($dbu)}]]
+  puts [format "Scan: chain %2d, %d flip-flops, y %.1f to %.1f um, %.0f um from flip-flop to flip-flop, %d lock-up latches" \
+    $chain [llength $order] $bottom $top [expr {$wire / double($dbu)}] $lockups]
 }
 
 # Write the chain description beside the results

@@ -9,7 +9,8 @@ if {![info exists description]} {
 }
 set block [ord::get_db_block]
 
-# Find the scan inputs, scan outputs and flip-flops that a net reaches through buffers and inverters
+# Find the scan inputs, scan outputs and flip-flops that a net reaches through buffers, inverters and lock-up
+# latches
 proc scan_targets {net inversions} {
   set targets {}
   foreach bterm [$net getBTerms] {
@@ -23,7 +24,7 @@ proc scan_targets {net inversions} {
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend targets [list flop $inst $inversions]
-    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+    } elseif {[regexp {^(BUF|HB|INV|DLL)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           set step [expr {$inversions + [string match INV* $master]}]
@@ -79,6 +80,7 @@ puts $out "# Traced from $source_name by flow/scan_chains.tcl"
 puts $out "# Shift with scan_mode = 1 and scan_en = 1 on the rising edge of clk."
 puts $out "# Polarity same: scan_out shows the bit that entered scan_in length cycles earlier."
 puts $out "# Polarity inverted: it shows the complement of that bit."
+puts $out "# A lock-up latch where a chain passes between clock trees adds no shift cycle and is not listed."
 puts $out ""
 puts $out "chains [llength $chains]"
 puts $out "# chain scan_in scan_out length inversions polarity"

@@ -88,6 +88,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped and stitched on the placed database"
 
+# Lock-up latches where a chain passes between clock trees
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "each is a lock-up latch on a scan chain between the clk tree and the pclk tree, which shift mode clocks from clk behind the test clock multiplexer"
+
 # IR drop at the macros' full-load power
 [power]
 mode = "func"
