@@ -7,10 +7,13 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Hold the test pins in functional mode, which also selects pclk at the test clock multiplexer
-set_case_analysis 0 [get_ports {bist_mode scan_mode}]
-# Hold the scan enable off too, except in the flow's own timing
-if {![info exists ::scan_enable_free]} {
-  set_case_analysis 0 [get_ports scan_en]
+if {![info exists ::test_pins_free]} {
+  set_case_analysis 0 [get_ports {bist_mode scan_mode scan_en}]
+} else {
+  # Select pclk at the multiplexer's own pins in the flow, which leaves the test pins free to be buffered
+  set_case_analysis 0 [get_pins u_pclk_mux.u_mux/B2]
+  # Open the pclk side of the same multiplexer
+  set_case_analysis 1 [get_pins u_pclk_mux.u_mux/A2]
 }
 
 # Environment
