@@ -5,9 +5,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Hold scan mode and shift enable on. The test clock multiplexer then clocks the pclk domain from clk, so pclk
-# reaches no register and has no clock here.
-set_case_analysis 1 [get_ports {scan_mode scan_en}]
+# Hold scan mode on. The test clock multiplexer then clocks the pclk domain from clk, so pclk reaches no register
+# and has no clock here.
+set_case_analysis 1 [get_ports scan_mode]
 
 # Environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -26,9 +26,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_256x256 */fa
 source /opt/signoff/sdc.tcl
 set core_side [at_mean_arrival clk]
 
-# Scan chains
-set_input_delay {*}$core_side -max 2000 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_side -min 0 [get_ports {scan_in[*]}]
+# Scan chains and shift enable, at the project's own budget of 0 to 2 ns from the clock at the registers. scan_en
+# is left free here, so its tree to every SE pin is timed at the shift period.
+set_input_delay {*}$core_side -max 2000 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core_side -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core_side -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_side -min 0 [get_ports {scan_out[*]}]
 
