@@ -255,7 +255,7 @@ def sinks(net):
 
 
 def follow(net):
-    """The next scan flip-flop or scan output reached from a net, through every branch of buffers and inverters."""
+    """The next scan flip-flop or scan output reached from a net, through buffers, inverters and lock-up latches."""
     queue, seen = [net], set()
     while queue:
         current = queue.pop(0)
@@ -268,7 +268,7 @@ def follow(net):
             if iterm.getMTerm().getName() == "SI":
                 return "flop", iterm.getInst()
         for iterm in sinks(current):
-            if re.match(r"(BUF|INV|HB)", iterm.getInst().getMaster().getName()):
+            if re.match(r"(BUF|INV|HB|DLL)", iterm.getInst().getMaster().getName()):
                 queue.extend(other.getNet() for other in iterm.getInst().getITerms() if other.isOutputSignal())
     return None, None
 
