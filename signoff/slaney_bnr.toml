@@ -97,6 +97,12 @@ built = "build/handoff/*.lef"
 committed = "views/*.lib"
 built = "build/handoff/*.lib"
 
+# Lock-up latches where a chain passes between clock trees
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "each is a lock-up latch on a scan chain between the clk tree and the pclk tree, which shift mode clocks from clk behind the test clock multiplexer"
+
 # IR drop at the macros' full-load power
 [power]
 mode = "func"
