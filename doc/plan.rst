@@ -578,25 +578,27 @@ moves to a nearby leaf of the same clock gate that arrives nearer it, and an ear
 three buffers of its own ahead of its clock pin. The widest leaves (sinks over more than 40 um) are driven by BUFx16f,
 to hold clock-pin slew to 60 ps at the typical corner.
 
-Timing ECO
-~~~~~~~~~~
-
-The flow repairs timing against estimated wires. ``make eco`` (``flow/eco.tcl``) then repairs the routed database
-against its extracted wires, the view that sign-off takes, in three steps.
-
-#. The cells of every path with less than 5 ps of setup slack go to SLVT, a round at a time, up to four rounds. The
-   flavours share footprint and pins, so no wire changes.
-#. The cells of every path with less than 5 ps of hold slack go one flavour slower, up to twice, and so does its
-   launching flip-flop where that flip-flop's own setup paths keep 30 ps.
-#. An endpoint that still misses hold gets a delay cell (HB1xp67) ahead of it. Only these new cells are legalized,
-   and their nets are routed again, globally by increments and then in detail.
-
-Each step reports the slack before and after, and the stage writes ``5_route.odb``, which the finishing step reads.
-
 In ``shift`` the ``pclk`` registers take ``clk`` through the test clock multiplexer and the ``pclk`` tree. The tree
 builder does not balance that path against the ``clk`` registers, and in run r05 it left the ``pclk`` registers about
 0.5 ns late at SS. Hold in ``shift`` then missed by up to 490 ps on 122 endpoints, the worst of them chain links from
 ``clk`` registers into ``pclk`` registers. The chains therefore pass between the trees through a lock-up latch, which
 covers the skew whichever tree is earlier and does not depend on how the tree is built. The APB inputs and the
-capture paths from ``clk`` registers into ``pclk`` registers still see the skew in ``shift``, until the multiplexer's
-``clk`` input is hung on the level of the ``clk`` tree that balances the two.
+capture paths from ``clk`` registers into ``pclk`` registers see the skew too, so ``flow/cts.tcl`` takes the
+multiplexer's ``clk`` input off the delay buffers that the tree builder gave it and hangs it on the level of the
+``clk`` tree at which the ``pclk`` registers, in ``shift``, arrive with the ``clk`` registers at the fast corner.
+
+Timing ECO
+~~~~~~~~~~
+
+The flow repairs timing against estimated wires. ``make eco`` (``flow/eco.tcl``) then repairs the routed database
+against its extracted wires, the view that sign-off takes, in two steps that change no wire.
+
+#. The cells of every path with less than 5 ps of setup slack go to SLVT, a round at a time, up to four rounds. The
+   flavours share footprint and pins, so no wire changes.
+#. The cells of every path with less than 5 ps of hold slack go one flavour slower, up to twice, and so does its
+   launching flip-flop where that flip-flop's own setup paths keep 30 ps.
+
+The stage reports the slack before and after and lists each endpoint that still misses hold, and writes
+``5_route.odb``, which the finishing step reads. It inserts no cell. A delay cell needs its nets routed again, and on
+run r05's database a detailed route of a dozen changed nets rerouted the whole die (1,044,982 violations at 30% of
+its first pass, 37 GB at four threads), so that step was taken out.

@@ -507,6 +507,81 @@ dict for {clock entries} $by_clock {
     $clock [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
 }
 
+# Collect the clock pins of the flip-flops below a clock net, through buffers and clock gates
+proc flops_below {net} {
+  set pins {}
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match ICG* [$master getName]] || [string match BUF* [$master getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        } elseif {[$master isSequential] && [$iterm isClocked]} {
+          lappend pins $iterm
+        }
+      }
+    }
+    set front $next
+  }
+  return $pins
+}
+
+# Hang the clk input of the test clock multiplexer where the pclk registers, which shift mode clocks from clk through
+# it, arrive with the clk registers. The tree builder balanced that input as a sink of its own with a chain of delay
+# buffers, which put the pclk tree's own insertion on top and left shift hold 356 ps short at the slow corner.
+set mux [$block findInst u_pclk_mux.u_mux]
+set shift_input [$mux findITerm B1]
+set pclk_flops [flops_below [[$mux findITerm Y] getNet]]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set pclk_tree [expr {[tcl::mathop::+ {*}[lmap pin $pclk_flops { clock_arrival $pin fast }]] / [llength $pclk_flops] -
+  [clock_arrival [$mux findITerm A1] fast]}]
+lassign [gated_and_free] gated_mean gated_count free_mean free_count
+set target [expr {$free_mean - $pclk_tree}]
+set old_drivers [tree_drivers $shift_input]
+set best_net [$shift_input getNet]
+set best_error [expr {abs([clock_arrival $shift_input fast] - $target)}]
+foreach driver $old_drivers {
+  set error [expr {abs([clock_arrival $driver fast] - $target)}]
+  if {$error < $best_error} {
+    set best_net [$driver getNet]
+    set best_error $error
+  }
+}
+set root_net [[lindex [signal_inputs [[lindex $old_drivers end] getInst]] 0] getNet]
+if {[llength $old_drivers] && abs([clock_arrival [lindex [$root_net getITerms] 0] fast] - $target) < $best_error} {
+  set best_net $root_net
+}
+if {$best_net ne [$shift_input getNet]} {
+  $shift_input disconnect
+  $shift_input connect $best_net
+
+  # Take away the delay buffers that now drive nothing
+  set removed 0
+  foreach driver $old_drivers {
+    set net [$driver getNet]
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} break
+    set inst [$driver getInst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  puts [format "Clock tree: test clock multiplexer's clk input moved to %s, %d delay buffers removed" \
+    [$best_net getName] $removed]
+}
+puts [format "Clock tree: in shift mode the pclk registers arrive at about %.1f ps, the free clk registers at %.1f ps,\
+  fast corner" [expr {[clock_arrival $shift_input fast] + $pclk_tree}] $free_mean]
+
 # Read the constraints again, so that the port budgets count from the mean clock arrival of the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)

@@ -118,43 +118,13 @@ if {[llength $ends]} {
   puts "ECO: the hold swaps left [llength $ends] setup endpoints under 0 ps"
 }
 
-# Put a delay cell ahead of each endpoint that still misses hold, and route the changed nets again
-set ends [failing min $hold_margin]
-puts "ECO: [llength $ends] endpoints under $hold_margin ps of hold"
-if {[llength $ends]} {
-  remove_fillers
-  set fixed {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend fixed $inst
-    }
-  }
-  global_route -start_incremental
-  set count 0
-  foreach end $ends {
-    set pin [$end pin]
-    set net [sta::sta_to_db_net [$pin net]]
-    if {[set wire [$net getWire]] ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins [get_full_name $pin]] \
-      -buffer_name eco_hold_$count -net_name eco_hold_net_$count
-    incr count
-  }
-
-  # Legalize only the new cells, so that no routed cell moves
-  detailed_placement
-  check_placement -verbose
-  foreach inst $fixed {
-    $inst setPlacementStatus PLACED
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-  annotate after
+# List what still misses hold. Delay cells would need their nets routed again, and a detailed route of a few
+# changed nets on this database rerouted the whole die (over a million violations in its first pass, 37 GB), so the
+# stage makes no change that needs new wires.
+set ends [failing min 0]
+puts "ECO: [llength $ends] endpoints still miss hold"
+foreach end [lrange $ends 0 19] {
+  puts [format "ECO: hold %.2f ps at %s" [expr {1e12 * [$end slack]}] [get_full_name [$end pin]]]
 }
 report_slack after
 
