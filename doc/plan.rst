@@ -595,8 +595,10 @@ against its extracted wires, the view that sign-off takes, in two steps that cha
 
 #. The cells of every path with less than 5 ps of setup slack go to SLVT, a round at a time, up to four rounds. The
    flavours share footprint and pins, so no wire changes.
-#. The cells of every path with less than 5 ps of hold slack go one flavour slower, up to twice, and so does its
-   launching flip-flop where that flip-flop's own setup paths keep 30 ps.
+#. The gates of every path with less than 5 ps of hold slack go one flavour slower, up to twice, where the setup
+   paths through them keep 30 ps. Flip-flops keep their flavour, because a slower one also needs more hold at its
+   own inputs. On run r05's database, slowing the launching flip-flops too turned 12 endpoints under 5 ps into 83
+   misses.
 
 The stage reports the slack before and after and lists each endpoint that still misses hold, and writes
 ``5_route.odb``, which the finishing step reads. It inserts no cell. A delay cell needs its nets routed again, and on

@@ -45,7 +45,9 @@ set swapped 0
 for {set round 0} {$round < 4} {incr round} {
   set ends [failing max $setup_margin]
   if {![llength $ends]} break
-  set round_swaps 0
+
+  # Collect every cell first, since a swap invalidates the timing paths in hand
+  set cells {}
   foreach end $ends {
     set launched 0
     foreach pin [[$end path] pins] {
@@ -56,19 +58,22 @@ for {set round 0} {$round < 4} {incr round} {
         set launched 1
         continue
       }
-      if {!$launched || [$master isBlock] || [set faster [faster_master $master]] in {"" NULL}} continue
-      $inst swapMaster $faster
-      incr round_swaps
+      if {!$launched || [$master isBlock] || [faster_master $master] in {"" NULL}} continue
+      dict set cells [$inst getName] $inst
     }
   }
-  puts "ECO: setup round [expr {$round + 1}], [llength $ends] endpoints under $setup_margin ps, $round_swaps cells to SLVT"
-  incr swapped $round_swaps
-  if {!$round_swaps} break
+  foreach inst [dict values $cells] {
+    $inst swapMaster [faster_master [$inst getMaster]]
+  }
+  puts "ECO: setup round [expr {$round + 1}], [llength $ends] endpoints under $setup_margin ps, [dict size $cells] cells to SLVT"
+  incr swapped [dict size $cells]
+  if {![dict size $cells]} break
 }
 puts "ECO: $swapped cells swapped to SLVT"
 
-# Slow the cells of each path that misses hold by one flavour, up to twice, which also keeps the wires. A
-# launching flip-flop is slowed only where its own setup paths have 30 ps to spare.
+# Slow the gates of each path that misses hold by one flavour, up to twice, which also keeps the wires. A gate is
+# slowed only where the setup paths through it keep 30 ps. Flip-flops keep their flavour, because a slower one also
+# needs more hold at its own inputs: on run r05's database that turned 12 endpoints under 5 ps into 83 misses.
 proc slower_master {master} {
   set name [$master getName]
   if {![regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower] && ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower]} {
@@ -76,8 +81,8 @@ proc slower_master {master} {
   }
   return [[ord::get_db] findMaster $slower]
 }
-proc setup_slack_from {clock_pin} {
-  set ends [find_timing_paths -from $clock_pin -path_delay max -group_path_count 1]
+proc setup_slack_through {pin} {
+  set ends [find_timing_paths -through $pin -path_delay max -group_path_count 1]
   if {![llength $ends]} {
     return 1e30
   }
@@ -85,32 +90,37 @@ proc setup_slack_from {clock_pin} {
 }
 set slowed 0
 for {set round 0} {$round < 2} {incr round} {
-  set round_swaps 0
+
+  # Collect every gate first, since a swap invalidates the timing paths in hand
+  set candidates {}
   foreach end [failing min $hold_margin] {
-    set launch ""
+    set launched 0
     foreach pin [[$end path] pins] {
       set inst [sta::sta_to_db_inst [$pin instance]]
       if {$inst eq "NULL"} continue
       set master [$inst getMaster]
       if {[$master isSequential] && ![string match ICG* [$master getName]]} {
-        if {$launch eq ""} {
-          set launch $inst
-          set launch_clock $pin
-        }
+        set launched 1
         continue
       }
-      if {$launch eq "" || [$master isBlock] || [set slower [slower_master $master]] in {"" NULL}} continue
-      $inst swapMaster $slower
-      incr round_swaps
-    }
-    if {$launch ne "" && [set slower [slower_master [$launch getMaster]]] ni {"" NULL} &&
-        [setup_slack_from $launch_clock] > 30.0} {
-      $launch swapMaster $slower
-      incr round_swaps
+      if {!$launched || [$master isBlock] || [slower_master $master] in {"" NULL}} continue
+      if {[sta::pin_direction $pin] eq "output"} {
+        dict set candidates [$inst getName] [list $inst $pin]
+      }
     }
   }
-  incr slowed $round_swaps
-  if {!$round_swaps} break
+  set cells {}
+  dict for {name entry} $candidates {
+    lassign $entry inst pin
+    if {[setup_slack_through $pin] > 30.0} {
+      lappend cells $inst
+    }
+  }
+  foreach inst $cells {
+    $inst swapMaster [slower_master [$inst getMaster]]
+  }
+  incr slowed [llength $cells]
+  if {![llength $cells]} break
 }
 puts "ECO: $slowed cells slowed by a flavour for hold"
 set ends [failing max 0]
