@@ -596,9 +596,11 @@ against its extracted wires, the view that sign-off takes, in two steps that cha
 #. The cells of every path with less than 5 ps of setup slack go to SLVT, a round at a time, up to four rounds. The
    flavours share footprint and pins, so no wire changes.
 #. The gates of every path with less than 5 ps of hold slack go one flavour slower, up to twice, where the setup
-   paths through them keep 30 ps. Flip-flops keep their flavour, because a slower one also needs more hold at its
-   own inputs. On run r05's database, slowing the launching flip-flops too turned 12 endpoints under 5 ps into 83
-   misses.
+   paths through them keep 30 ps. Its launching flip-flop goes slower too where its own setup paths keep 30 ps and
+   its own inputs 15 ps of hold, since a slower flip-flop also needs more hold. This reaches the scan links, which
+   have no gate between two flip-flops. A round that leaves the worst setup or hold slack, or the count of hold
+   misses, worse than before is undone. Slowing every launching flip-flop without that guard turned 12 endpoints
+   under 5 ps into 83 misses on run r05's database.
 
 The stage reports the slack before and after and lists each endpoint that still misses hold, and writes
 ``5_route.odb``, which the finishing step reads. It inserts no cell. A delay cell needs its nets routed again, and on

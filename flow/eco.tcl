@@ -72,8 +72,8 @@ for {set round 0} {$round < 4} {incr round} {
 puts "ECO: $swapped cells swapped to SLVT"
 
 # Slow the gates of each path that misses hold by one flavour, up to twice, which also keeps the wires. A gate is
-# slowed only where the setup paths through it keep 30 ps. Flip-flops keep their flavour, because a slower one also
-# needs more hold at its own inputs: on run r05's database that turned 12 endpoints under 5 ps into 83 misses.
+# slowed only where the setup paths through it keep 30 ps, and a round that leaves either side worse is undone.
+# Slowing every launching flip-flop as well turned 12 endpoints under 5 ps into 83 misses on run r05's database.
 proc slower_master {master} {
   set name [$master getName]
   if {![regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower] && ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower]} {
@@ -81,7 +81,17 @@ proc slower_master {master} {
   }
   return [[ord::get_db] findMaster $slower]
 }
+proc setup_slack_from {pin} {
+  set ends [find_timing_paths -from $pin -path_delay max -group_path_count 1]
+  if {![llength $ends]} {
+    return 1e30
+  }
+  return [expr {1e12 * [[lindex $ends 0] slack]}]
+}
 proc setup_slack_through {pin} {
+  if {[sta::pin_direction $pin] eq "input"} {
+    return [setup_slack_from $pin]
+  }
   set ends [find_timing_paths -through $pin -path_delay max -group_path_count 1]
   if {![llength $ends]} {
     return 1e30
@@ -100,6 +110,9 @@ for {set round 0} {$round < 2} {incr round} {
       if {$inst eq "NULL"} continue
       set master [$inst getMaster]
       if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        if {!$launched && [slower_master $master] ni {"" NULL}} {
+          dict set launches [$inst getName] [list $inst $pin]
+        }
         set launched 1
         continue
       }
@@ -109,18 +122,62 @@ for {set round 0} {$round < 2} {incr round} {
       }
     }
   }
+
+  # A launching flip-flop is slowed too where its setup paths keep 30 ps and its own inputs 15 ps of hold, since a
+  # slower flip-flop also needs more hold. This reaches the scan links, which have no gate to slow.
+  if {[info exists launches]} {
+    dict for {name entry} $launches {
+      lassign $entry inst clock_pin
+      set inputs [lmap pin [get_pins -of_objects [$clock_pin instance]] {
+        if {[sta::pin_direction $pin] ne "input" || $pin eq $clock_pin} continue
+        set pin
+      }]
+      set hold_in [find_timing_paths -path_delay min -to $inputs -group_path_count 1]
+      if {[llength $hold_in] && 1e12 * [[lindex $hold_in 0] slack] < 15.0} continue
+      if {[setup_slack_from $clock_pin] > 30.0} {
+        dict set candidates $name [list $inst $clock_pin]
+      }
+    }
+    unset launches
+  }
   set cells {}
   dict for {name entry} $candidates {
     lassign $entry inst pin
-    if {[setup_slack_through $pin] > 30.0} {
-      lappend cells $inst
+    set clock_net 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_net 1
+      }
+    }
+    if {!$clock_net && [setup_slack_through $pin] > 30.0} {
+      lappend cells [list $inst [$inst getMaster]]
     }
   }
-  foreach inst $cells {
-    $inst swapMaster [slower_master [$inst getMaster]]
+  if {![llength $cells]} break
+
+  # Keep the round only if neither side got worse
+  set hold_before [sta::worst_slack_cmd min]
+  set misses_before [llength [failing min 0]]
+  set setup_before [sta::worst_slack_cmd max]
+  foreach entry $cells {
+    lassign $entry inst master
+    $inst swapMaster [slower_master $master]
+  }
+  set hold_after [sta::worst_slack_cmd min]
+  set misses_after [llength [failing min 0]]
+  set setup_after [sta::worst_slack_cmd max]
+  if {$hold_after < $hold_before || $misses_after > $misses_before ||
+      $setup_after < min($setup_before, 0.0)} {
+    foreach entry $cells {
+      lassign $entry inst master
+      $inst swapMaster $master
+    }
+    puts [format "ECO: hold round %d undone: hold %.2f to %.2f ps, misses %d to %d, setup %.2f to %.2f ps" \
+      [expr {$round + 1}] [expr {1e12 * $hold_before}] [expr {1e12 * $hold_after}] $misses_before $misses_after \
+      [expr {1e12 * $setup_before}] [expr {1e12 * $setup_after}]]
+    break
   }
   incr slowed [llength $cells]
-  if {![llength $cells]} break
 }
 puts "ECO: $slowed cells slowed by a flavour for hold"
 set ends [failing max 0]
