@@ -12,10 +12,13 @@ module bnr_filter_h (
 
   // Beat to send, decoded by the sequencer
   input  logic             beat_valid,
-  input  logic [1:0]       beat_p_source,
-  input  logic [1:0]       beat_q_source,
-  input  logic [1:0]       beat_d_slot,
-  input  logic [1:0]       beat_column,
+  input  logic             beat_p_luma,
+  input  logic             beat_p_chroma,
+  input  logic [3:0]       beat_p_inner,
+  input  logic [3:0]       beat_q_top,
+  input  logic [3:0]       beat_q_inner,
+  input  logic [1:0]       beat_q_cr,
+  input  logic [3:0][3:0]  beat_q_pass,
   input  logic [2:0]       beat_position,
   input  logic             beat_filter,
   input  logic [1:0]       beat_index,
@@ -36,26 +39,19 @@ module bnr_filter_h (
 
   localparam int SLOTS = 13;
   localparam int CHROMA_SLOTS = 3;
-  localparam logic [1:0] P_LUMA = 2'd1;
-  localparam logic [1:0] P_INNER = 2'd2;
-  localparam logic [1:0] P_CHROMA = 2'd3;
-  localparam logic [1:0] Q_TOP = 2'd0;
-  localparam logic [1:0] Q_INNER = 2'd1;
-  localparam logic [1:0] Q_CR = 2'd3;
+  localparam int D_FIRST = 9;
 
-  function automatic logic [31:0] word_of(input logic [127:0] line, input logic [1:0] index);
+  function automatic logic [31:0] word_of(input logic [127:0] line, input logic [3:0] select);
     logic [31:0] word;
     word = '0;
     for (int k = 0; k < 4; k++) begin
-      if (index == 2'(k)) begin
-        word = line[32*k +: 32];
-      end
+      word = word | (line[32*k +: 32] & {32{select[k]}});
     end
     return word;
   endfunction
 
-  function automatic logic [31:0] half_of(input logic [63:0] line, input logic index);
-    return index ? line[63:32] : line[31:0];
+  function automatic logic [31:0] half_of(input logic [63:0] line, input logic [1:0] select);
+    return (line[31:0] & {32{select[0]}}) | (line[63:32] & {32{select[1]}});
   endfunction
 
   logic [SLOTS-1:0][127:0] staging;
@@ -111,21 +107,18 @@ module bnr_filter_h (
     assign chroma_staging[s] = line;
   end
 
-  // Gather the six lines of the edge window for the beat's four columns
+  // Gather the six lines of the edge window for the beat's four columns, each source behind its one-hot select
   always_comb begin
     for (int j = 0; j < 3; j++) begin
-      case (beat_p_source)
-        P_LUMA: window[j] = above_luma[j];
-        P_INNER: window[j] = word_of(staging[3+j], beat_column);
-        P_CHROMA: window[j] = above_chroma[j];
-        default: window[j] = '0;
-      endcase
-      case (beat_q_source)
-        Q_TOP: window[3+j] = word_of(staging[j], beat_column);
-        Q_INNER: window[3+j] = word_of(staging[6+j], beat_column);
-        Q_CR: window[3+j] = half_of(chroma_staging[j], beat_column[0]);
-        default: window[3+j] = (j == 0) ? word_of(staging[4'd9 + 4'(beat_d_slot)], beat_column) : '0;
-      endcase
+      window[j] = word_of(staging[3+j], beat_p_inner)
+                | (above_luma[j] & {32{beat_p_luma}})
+                | (above_chroma[j] & {32{beat_p_chroma}});
+      window[3+j] = word_of(staging[j], beat_q_top)
+                  | word_of(staging[6+j], beat_q_inner)
+                  | half_of(chroma_staging[j], beat_q_cr);
+    end
+    for (int d = 0; d < 4; d++) begin
+      window[3] = window[3] | word_of(staging[D_FIRST+d], beat_q_pass[d]);
     end
   end
 

@@ -23,10 +23,10 @@ module bnr_linebuf (
   output logic              luma_epoch,
   output logic              chroma_epoch,
 
-  // Held lines for the horizontal filter
-  input  logic              above_half,
-  input  logic [1:0]        above_beat,
-  input  logic              above_cr,
+  // Held lines for the horizontal filter, selected with the beat's issue
+  input  logic              held_half,
+  input  logic [1:0]        held_beat,
+  input  logic              held_cr,
   output logic [2:0][31:0]  above_luma,
   output logic [2:0][31:0]  above_chroma,
 
@@ -363,10 +363,16 @@ module bnr_linebuf (
 
     assign lbuf_wdata[j] = luma_pair[j];
     assign lbuf_wdata[3+j] = {chroma_bottom[j], chroma_pair[j][127:0]};
+  end
 
-    // Select the held lines of the beat on its way to the horizontal filter
-    assign above_luma[j] = word_of(luma_pair[j], {above_half, above_beat});
-    assign above_chroma[j] = word_of(chroma_pair[j], {above_half, above_cr, above_beat[0]});
+  // Register the held words of the beat that the sequencer issues, in step with its beat registers. A pair loads
+  // only on the edge that toggles its epoch, and no window beat issues before the sequencer sees that epoch, so the
+  // word taken here is the one the beat needs. The pair's halves are refilled only after the held lines are consumed.
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 3; j++) begin
+      above_luma[j] <= word_of(luma_pair[j], {held_half, held_beat});
+      above_chroma[j] <= word_of(chroma_pair[j], {held_half, held_cr, held_beat[0]});
+    end
   end
 
   // Remember the pair that each side read last at its memory port

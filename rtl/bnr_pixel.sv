@@ -99,17 +99,21 @@ module bnr_pixel (
   logic             chroma_claim;
 
   logic             beat_valid;
-  logic [1:0]       beat_p_source;
-  logic [1:0]       beat_q_source;
-  logic [1:0]       beat_d_slot;
-  logic [1:0]       beat_column;
+  logic             beat_p_luma;
+  logic             beat_p_chroma;
+  logic [3:0]       beat_p_inner;
+  logic [3:0]       beat_q_top;
+  logic [3:0]       beat_q_inner;
+  logic [1:0]       beat_q_cr;
+  logic [3:0][3:0]  beat_q_pass;
   logic [2:0]       beat_position;
   logic             beat_filter;
   logic [1:0]       beat_index;
   logic             beat_user;
   logic             beat_last;
-  logic             above_half;
-  logic             above_cr;
+  logic             held_half;
+  logic [1:0]       held_beat;
+  logic             held_cr;
   logic [2:0][31:0] above_luma;
   logic [2:0][31:0] above_chroma;
 
@@ -216,18 +220,22 @@ module bnr_pixel (
     .luma_claim       (luma_claim),
     .chroma_claim     (chroma_claim),
     .beat_valid       (beat_valid),
-    .beat_p_source    (beat_p_source),
-    .beat_q_source    (beat_q_source),
-    .beat_d_slot      (beat_d_slot),
-    .beat_column      (beat_column),
+    .beat_p_luma      (beat_p_luma),
+    .beat_p_chroma    (beat_p_chroma),
+    .beat_p_inner     (beat_p_inner),
+    .beat_q_top       (beat_q_top),
+    .beat_q_inner     (beat_q_inner),
+    .beat_q_cr        (beat_q_cr),
+    .beat_q_pass      (beat_q_pass),
     .beat_position    (beat_position),
     .beat_filter      (beat_filter),
     .beat_index       (beat_index),
     .beat_user        (beat_user),
     .beat_last        (beat_last),
-    .above_half       (above_half),
-    .above_cr         (above_cr),
-    .beat_taken       (beat_taken)
+    .beat_taken       (beat_taken),
+    .held_half        (held_half),
+    .held_beat        (held_beat),
+    .held_cr          (held_cr)
   );
 
   bnr_filter_v u_filter_v (
@@ -265,9 +273,9 @@ module bnr_pixel (
     .chroma_bottom_ok (chroma_bottom_ok),
     .luma_epoch       (luma_epoch),
     .chroma_epoch     (chroma_epoch),
-    .above_half       (above_half),
-    .above_beat       (beat_column),
-    .above_cr         (above_cr),
+    .held_half        (held_half),
+    .held_beat        (held_beat),
+    .held_cr          (held_cr),
     .above_luma       (above_luma),
     .above_chroma     (above_chroma),
     .lbuf_ce          (lbuf_ce),
@@ -285,10 +293,13 @@ module bnr_pixel (
     .line_dest        (line_dest),
     .line_data        (line_data),
     .beat_valid       (beat_valid),
-    .beat_p_source    (beat_p_source),
-    .beat_q_source    (beat_q_source),
-    .beat_d_slot      (beat_d_slot),
-    .beat_column      (beat_column),
+    .beat_p_luma      (beat_p_luma),
+    .beat_p_chroma    (beat_p_chroma),
+    .beat_p_inner     (beat_p_inner),
+    .beat_q_top       (beat_q_top),
+    .beat_q_inner     (beat_q_inner),
+    .beat_q_cr        (beat_q_cr),
+    .beat_q_pass      (beat_q_pass),
     .beat_position    (beat_position),
     .beat_filter      (beat_filter),
     .beat_index       (beat_index),

@@ -49,18 +49,24 @@ module bnr_pixel_ctrl
 
   // Beats to the horizontal filter
   output logic             beat_valid,
-  output logic [1:0]       beat_p_source,
-  output logic [1:0]       beat_q_source,
-  output logic [1:0]       beat_d_slot,
-  output logic [1:0]       beat_column,
+  output logic             beat_p_luma,
+  output logic             beat_p_chroma,
+  output logic [3:0]       beat_p_inner,
+  output logic [3:0]       beat_q_top,
+  output logic [3:0]       beat_q_inner,
+  output logic [1:0]       beat_q_cr,
+  output logic [3:0][3:0]  beat_q_pass,
   output logic [2:0]       beat_position,
   output logic             beat_filter,
   output logic [1:0]       beat_index,
   output logic             beat_user,
   output logic             beat_last,
-  output logic             above_half,
-  output logic             above_cr,
-  input  logic             beat_taken
+  input  logic             beat_taken,
+
+  // Held word of the next beat, a cycle ahead of the beat
+  output logic             held_half,
+  output logic [1:0]       held_beat,
+  output logic             held_cr
 );
 
   localparam int SLOTS = 16;
@@ -169,6 +175,7 @@ module bnr_pixel_ctrl
   logic [2:0]  o_position;
   logic        o_filter;
   logic        o_epoch_ok;
+  logic [3:0]  o_beat_select;
 
   // Keep the estimates of the MBs in the delay buffer
   always_ff @(posedge clk) begin
@@ -489,19 +496,37 @@ module bnr_pixel_ctrl
     end
   end
 
+  // Decode the line sources and the column into one-hot selects ahead of the register, so that each select drives
+  // only its own multiplexer inputs and no register fans out to the whole window.
+  assign o_beat_select = 4'd1 << o_beat;
+
   always_ff @(posedge clk) begin
-    beat_p_source <= o_p_source;
-    beat_q_source <= o_q_source;
-    beat_d_slot <= o_d_index;
-    beat_column <= o_beat;
+    beat_p_luma <= (o_p_source == P_LUMA);
+    beat_p_chroma <= (o_p_source == P_CHROMA);
+    beat_p_inner <= (o_p_source == P_INNER) ? o_beat_select : 4'd0;
+    beat_q_top <= (o_q_source == Q_TOP) ? o_beat_select : 4'd0;
+    beat_q_inner <= (o_q_source == Q_INNER) ? o_beat_select : 4'd0;
+    beat_q_cr <= (o_q_source == Q_CR) ? {o_beat[0], ~o_beat[0]} : 2'd0;
+  end
+
+  for (genvar d = 0; d < 4; d++) begin : g_pass_select
+    always_ff @(posedge clk) begin
+      beat_q_pass[d] <= ((o_q_source == Q_PASS) & (o_d_index == 2'(d))) ? o_beat_select : 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     beat_position <= o_position;
     beat_filter <= o_filter;
     beat_index <= o_sequence[1:0];
     beat_user <= o_first_row & (o_column == 9'd0) & o_luma & (o_line == 4'd3) & (o_beat == 2'd0);
     beat_last <= o_mb_end;
-    above_half <= o_column[0];
-    above_cr <= o_cr;
   end
+
+  // Point the line buffer at the held word of the beat being issued, which it registers alongside the beat
+  assign held_half = o_column[0];
+  assign held_beat = o_beat;
+  assign held_cr = o_cr;
 
   // Check the estimate queue and the job order
   always_ff @(posedge clk) begin
