@@ -345,7 +345,8 @@ module bnr_pixel_ctrl
   assign o_flush = (o_row == height_mb) & (height_mb != 9'd0);
   assign o_first_row = (o_row == 9'd0);
   assign o_luma = (o_plane == 2'd0);
-  assign o_cr = (o_plane == 2'd2);
+  // Take Cr from the plane's high bit alone, since the plane counts 0 to 2, to keep a gate off the held-word select
+  assign o_cr = o_plane[1];
   assign o_beat_last = o_luma ? 2'd3 : 2'd1;
   assign o_line_last = o_flush ? 4'd2 : (o_luma ? 4'd15 : 4'd7);
   assign o_line_end = (o_beat == o_beat_last);
@@ -528,11 +529,12 @@ module bnr_pixel_ctrl
   assign held_beat = o_beat;
   assign held_cr = o_cr;
 
-  // Check the estimate queue and the job order
+  // Check the estimate queue, the job order and the plane count
   always_ff @(posedge clk) begin
     if (!rst) begin
       estimate_overflow: assert (!(est_valid & (est_ahead == 4'd8)));
       staging_overwrite: assert (!(|(slot_fill & ~slot_busy)));
+      plane_range: assert (o_plane != 2'd3);
     end
   end
 
