@@ -95,16 +95,16 @@ The budgets below are counted from the first beat of MB m, with the input valid 
      - 180
    * - Estimate of MB m+1 at the latest
      - 276
-   * - First output beat of MB m at the latest (36 cycles after the estimate of MB m+1)
-     - 312
+   * - First output beat of MB m at the latest (37 cycles after the estimate of MB m+1)
+     - 313
    * - Last output beat of MB m, and MB m's slot free
-     - 408
+     - 409
    * - MB m+5 needs that slot
      - 480
 
 The worst sample is the first of MB m. It enters at cycle 0 and leaves in beat 12 of output MB m (after the three held
-lines), at cycle 324, within the limit of 336. The loop through the delay buffer closes at 408 cycles, so four slots
-(MB m+4 at 384) would stall the input, and five slots (480) leave 72 cycles of margin. The five slots use 240 of the
+lines), at cycle 325, within the limit of 336. The loop through the delay buffer closes at 409 cycles, so four slots
+(MB m+4 at 384) would stall the input, and five slots (480) leave 71 cycles of margin. The five slots use 240 of the
 256 words of the two delay banks.
 
 Size
@@ -136,7 +136,7 @@ unit, show where the plan's estimates were low:
 The staging lines of the filters, the line-buffer pair registers and the wrappers' 256-bit input registers hold most
 of the 15,000 flip-flops, and every flip-flop drives an inverter, since the scan flip-flops have only a QN output.
 ``SCORERS`` moves the count by about 250 cells a scorer, so no value within 8 to 12 brings the block near 50,000.
-Eight scorers are used, the smallest count that meets the latency limit, which six (339 cycles) and seven (337
+Eight scorers are used, the smallest count that meets the latency limit, which six (340 cycles) and seven (338
 cycles) miss.
 
 Memories

@@ -56,6 +56,18 @@ module bnr_filter_h (
 
   logic [SLOTS-1:0][127:0] staging;
   logic [CHROMA_SLOTS-1:0][63:0] chroma_staging;
+  logic             select_valid;
+  logic             select_p_luma;
+  logic             select_p_chroma;
+  logic [3:0]       select_p_inner;
+  logic [3:0]       select_q_top;
+  logic [3:0]       select_q_inner;
+  logic [1:0]       select_q_cr;
+  logic [3:0][3:0]  select_q_pass;
+  logic             select_filter;
+  logic [2:0]       select_position;
+  logic [1:0]       select_index;
+  logic [1:0]       select_flags;
   logic [31:0]      window [6];
   logic [31:0]      window_q [6];
   logic             window_valid;
@@ -107,28 +119,46 @@ module bnr_filter_h (
     assign chroma_staging[s] = line;
   end
 
+  // Hold the beat for a cycle while the line buffer registers its held words. A staging line stays in place for
+  // this cycle too, because a freed slot is refilled no sooner than a job through the delay buffer takes.
+  always_ff @(posedge clk) begin
+    select_p_luma <= beat_p_luma;
+    select_p_chroma <= beat_p_chroma;
+    select_p_inner <= beat_p_inner;
+    select_q_top <= beat_q_top;
+    select_q_inner <= beat_q_inner;
+    select_q_cr <= beat_q_cr;
+    select_q_pass <= beat_q_pass;
+    select_filter <= beat_valid & beat_filter;
+    select_position <= beat_position;
+    select_index <= beat_index;
+    select_flags <= {beat_last, beat_user};
+  end
+
   // Gather the six lines of the edge window for the beat's four columns, each source behind its one-hot select
   always_comb begin
     for (int j = 0; j < 3; j++) begin
-      window[j] = word_of(staging[3+j], beat_p_inner)
-                | (above_luma[j] & {32{beat_p_luma}})
-                | (above_chroma[j] & {32{beat_p_chroma}});
-      window[3+j] = word_of(staging[j], beat_q_top)
-                  | word_of(staging[6+j], beat_q_inner)
-                  | half_of(chroma_staging[j], beat_q_cr);
+      window[j] = word_of(staging[3+j], select_p_inner)
+                | (above_luma[j] & {32{select_p_luma}})
+                | (above_chroma[j] & {32{select_p_chroma}});
+      window[3+j] = word_of(staging[j], select_q_top)
+                  | word_of(staging[6+j], select_q_inner)
+                  | half_of(chroma_staging[j], select_q_cr);
     end
     for (int d = 0; d < 4; d++) begin
-      window[3] = window[3] | word_of(staging[D_FIRST+d], beat_q_pass[d]);
+      window[3] = window[3] | word_of(staging[D_FIRST+d], select_q_pass[d]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      select_valid <= 1'b0;
       window_valid <= 1'b0;
       filter_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      window_valid <= beat_valid;
+      select_valid <= beat_valid;
+      window_valid <= select_valid;
       filter_valid <= window_valid;
       out_valid <= filter_valid;
     end
@@ -138,10 +168,10 @@ module bnr_filter_h (
     for (int j = 0; j < 6; j++) begin
       window_q[j] <= window[j];
     end
-    window_filter <= beat_valid & beat_filter;
-    window_position <= beat_position;
-    window_index <= beat_index;
-    window_flags <= {beat_last, beat_user};
+    window_filter <= select_filter;
+    window_position <= select_position;
+    window_index <= select_index;
+    window_flags <= select_flags;
     filter_flags <= window_flags;
     {out_last, out_user} <= filter_flags;
   end

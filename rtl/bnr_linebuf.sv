@@ -23,7 +23,7 @@ module bnr_linebuf (
   output logic              luma_epoch,
   output logic              chroma_epoch,
 
-  // Held lines for the horizontal filter, selected with the beat's issue
+  // Held lines for the horizontal filter, selected at the beat's issue
   input  logic              held_half,
   input  logic [1:0]        held_beat,
   input  logic              held_cr,
@@ -40,13 +40,11 @@ module bnr_linebuf (
 
   localparam int READ_STAGES = 4;
 
-  function automatic logic [31:0] word_of(input logic [255:0] line, input logic [2:0] index);
+  function automatic logic [31:0] word_of(input logic [255:0] line, input logic [7:0] select);
     logic [31:0] word;
     word = '0;
     for (int k = 0; k < 8; k++) begin
-      if (index == 3'(k)) begin
-        word = line[32*k +: 32];
-      end
+      word = word | (line[32*k +: 32] & {32{select[k]}});
     end
     return word;
   endfunction
@@ -100,6 +98,8 @@ module bnr_linebuf (
   logic        luma_line_write;
   logic        chroma_line_write;
   logic        chroma_line_cr;
+  logic [7:0]  luma_select;
+  logic [7:0]  chroma_select;
 
   // Position of each side in the MB order, flush row included
   assign luma_flush = (luma_row == height_mb);
@@ -365,13 +365,17 @@ module bnr_linebuf (
     assign lbuf_wdata[3+j] = {chroma_bottom[j], chroma_pair[j][127:0]};
   end
 
-  // Register the held words of the beat that the sequencer issues, in step with its beat registers. A pair loads
-  // only on the edge that toggles its epoch, and no window beat issues before the sequencer sees that epoch, so the
-  // word taken here is the one the beat needs. The pair's halves are refilled only after the held lines are consumed.
+  // Register the word selects of the beat that the sequencer issues, then the held words a cycle later. The wire
+  // from the sequencer, the pair select and the way south to the filter then each get a cycle of their own.
+  always_ff @(posedge clk) begin
+    luma_select <= 8'd1 << {held_half, held_beat};
+    chroma_select <= 8'd1 << {held_half, held_cr, held_beat[0]};
+  end
+
   always_ff @(posedge clk) begin
     for (int j = 0; j < 3; j++) begin
-      above_luma[j] <= word_of(luma_pair[j], {held_half, held_beat});
-      above_chroma[j] <= word_of(chroma_pair[j], {held_half, held_cr, held_beat[0]});
+      above_luma[j] <= word_of(luma_pair[j], luma_select);
+      above_chroma[j] <= word_of(chroma_pair[j], chroma_select);
     end
   end
 

@@ -63,7 +63,7 @@ module bnr_pixel_ctrl
   output logic             beat_last,
   input  logic             beat_taken,
 
-  // Held word of the next beat, a cycle ahead of the beat
+  // Held word of the beat being issued
   output logic             held_half,
   output logic [1:0]       held_beat,
   output logic             held_cr
@@ -524,7 +524,7 @@ module bnr_pixel_ctrl
     beat_last <= o_mb_end;
   end
 
-  // Point the line buffer at the held word of the beat being issued, which it registers alongside the beat
+  // Point the line buffer at the held word of the beat being issued
   assign held_half = o_column[0];
   assign held_beat = o_beat;
   assign held_cr = o_cr;
