@@ -23,10 +23,10 @@ module bnr_linebuf (
   output logic              luma_epoch,
   output logic              chroma_epoch,
 
-  // Held lines for the horizontal filter
-  input  logic              above_half,
-  input  logic [1:0]        above_beat,
-  input  logic              above_cr,
+  // Held lines for the horizontal filter, selected at the beat's issue
+  input  logic              held_half,
+  input  logic [1:0]        held_beat,
+  input  logic              held_cr,
   output logic [2:0][31:0]  above_luma,
   output logic [2:0][31:0]  above_chroma,
 
@@ -40,13 +40,11 @@ module bnr_linebuf (
 
   localparam int READ_STAGES = 4;
 
-  function automatic logic [31:0] word_of(input logic [255:0] line, input logic [2:0] index);
+  function automatic logic [31:0] word_of(input logic [255:0] line, input logic [7:0] select);
     logic [31:0] word;
     word = '0;
     for (int k = 0; k < 8; k++) begin
-      if (index == 3'(k)) begin
-        word = line[32*k +: 32];
-      end
+      word = word | (line[32*k +: 32] & {32{select[k]}});
     end
     return word;
   endfunction
@@ -100,6 +98,8 @@ module bnr_linebuf (
   logic        luma_line_write;
   logic        chroma_line_write;
   logic        chroma_line_cr;
+  logic [7:0]  luma_select;
+  logic [7:0]  chroma_select;
 
   // Position of each side in the MB order, flush row included
   assign luma_flush = (luma_row == height_mb);
@@ -363,10 +363,20 @@ module bnr_linebuf (
 
     assign lbuf_wdata[j] = luma_pair[j];
     assign lbuf_wdata[3+j] = {chroma_bottom[j], chroma_pair[j][127:0]};
+  end
 
-    // Select the held lines of the beat on its way to the horizontal filter
-    assign above_luma[j] = word_of(luma_pair[j], {above_half, above_beat});
-    assign above_chroma[j] = word_of(chroma_pair[j], {above_half, above_cr, above_beat[0]});
+  // Register the word selects of the beat that the sequencer issues, then the held words a cycle later. The wire
+  // from the sequencer, the pair select and the way south to the filter then each get a cycle of their own.
+  always_ff @(posedge clk) begin
+    luma_select <= 8'd1 << {held_half, held_beat};
+    chroma_select <= 8'd1 << {held_half, held_cr, held_beat[0]};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 3; j++) begin
+      above_luma[j] <= word_of(luma_pair[j], luma_select);
+      above_chroma[j] <= word_of(chroma_pair[j], chroma_select);
+    end
   end
 
   // Remember the pair that each side read last at its memory port
