@@ -58,7 +58,7 @@ and the test or run that covers it.
        the next MB is counted, which needs two reads a cycle of a two-port bank.
      - serious
      - MB first beats are paced at max(96, 16 ceil(31/SCORERS)) cycles. SCORERS is held within 8 to 12, since the
-       workload at six scorers misses the latency limit (339 cycles).
+       workload at six scorers misses the latency limit (340 cycles).
      - Pacing in the input unit, bench run ``stress`` (input pauses), ``make test-scorers`` at 12.
    * - DR-8
      - With the line buffers starting at x = 170 um, the three channels between them are about 7 um wide, too narrow
@@ -115,5 +115,5 @@ and the test or run that covers it.
      - serious
      - Five delay-buffer slots (240 of the 256 words of the two banks), so the filter may lag one MB more. Six
        scorers also push the latency past 336 cycles, so SCORERS is held within 8 to 12.
-     - Bench runs ``workload`` and ``stress`` (interval 96), ``make test-scorers`` at 12 (interval 96, latency 314),
-       and ``tests/scorers/run.sh 6`` (latency 339, a listed miss of that setting).
+     - Bench runs ``workload`` and ``stress`` (interval 96), ``make test-scorers`` at 12 (interval 96, latency 315),
+       and ``tests/scorers/run.sh 6`` (latency 340, a listed miss of that setting).

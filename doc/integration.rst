@@ -388,12 +388,12 @@ specification's, and those of the BIST and scan ports are the block's own.
      - ``clk``
      - 500 ps, 0
      - 500 ps, 0
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_out``, ``scan_en``
      - ``shift``
      - ``clk``
      - 2 ns, 0
      - 2 ns, 0
-   * - ``bist_mode``, ``scan_mode``, ``scan_en``
+   * - ``bist_mode``, ``scan_mode``, and ``scan_en`` outside ``shift``
      - static in each mode
      - 
      - held by case analysis (``bist_mode`` has 500 ps in ``shift``)
