@@ -18,3 +18,16 @@ puts "Clock tree: [llength $::macro_clock_pins] macro clock pins held off the tr
 # Estimate clock wires with the resistance of M5, since the tree routes on M4 and above and the platform's
 # clock estimate of 51 ohm/um fits the lowest layers
 set_wire_rc -clock -layer M5
+
+# Let the legalization of the tree's buffers reach 1,000 sites sideways. The tree builder puts a buffer whose sinks
+# lie in the channels on both sides of a line-buffer pair over the macros' abutting backs, 84 um above the nearest
+# row below and 41 um from the nearest channel row, beyond the default reach of 500 sites (DPL-0036 in run r06).
+if {[info commands ::stock_detailed_placement] eq ""} {
+  rename ::detailed_placement ::stock_detailed_placement
+  proc ::detailed_placement {args} {
+    if {"-max_displacement" ni $args} {
+      set args [linsert $args 0 -max_displacement {1000 100}]
+    }
+    ::stock_detailed_placement {*}$args
+  }
+}
