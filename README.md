@@ -38,24 +38,26 @@ commit eb850d3 (the frozen RTL of b21eb85 but for an equivalent rewording of one
 
 ## Status
 
-Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the design review (`doc/design_review.rst`), the
-reference model and its vectors, the RTL of every unit at full size, the self-checking bench (12 runs, all passing),
-the constraints of the three modes, the flow to GDS with scan stitched, the hand-off view script, the project's own
-checks, and CI. RTL freeze is declared at commit b21eb85, with a die of 418.77 x 139.59 um (58,456 um2) at 54%
-utilization (`doc/plan.rst`, section RTL freeze). In run r05, 21 sign-off checks pass, among them DRC, LVS,
-routing, equivalence, gate-level simulation, crossings, constraints and power.
+The figures above are those of run r05. The fixes below have landed since, each judged at placement, clock tree or
+global route, and run r06 (`make signoff` from a clean checkout of commit 01f8a76, resumed at the clock tree from
+bd05417) routes them. Until its record is in `runs/`, they are not signed off.
 
-Open, each with its figure in `signoff/pending`:
-
-- Setup misses by 44 ps in the horizontal-edge filter's window select, and hold in `shift` by 490 ps on the chain
-  links into the APB registers.
-- Slew on the `scan_mode` and `bist_mode` nets, a missing port buffer on `bist_mode`, and port skew of 56 ps on six
-  port registers.
-- Static IR drop is over 3% at the histogram banks.
-- The `rtl` check finds 178 registers of `u_dct_col.odd_half` different from the RTL; `equiv` and `gatesim` pass.
-- The block is 73,788 cells after synthesis against the planned 50,000 (`doc/plan.rst`, section Size). The locked
-  sign-off limits plan 100,000 cells, twice the requirements' figure.
-- Four mutants survive; each changes no output that the specification defines (`tb/README.rst`).
+- Setup: the horizontal-edge filter's window selects are registered one-hot a cycle earlier (latency 324 cycles). At
+  the clock tree its endpoints read +97 ps, against -23.7 ps for r05 at that stage.
+- Hold in `shift`: lock-up latches where a chain passes from the `clk` tree to the `pclk` tree, and the test clock
+  multiplexer's `clk` input hung on the level that balances the two trees in `shift`.
+- `scan_mode` and `bist_mode` are buffered by the flow, and `scan_en` is timed in `shift` with the scan ports' budget.
+- Port skew and clock slew: port flip-flops balanced after the tree, the widest leaves on BUFx16f.
+- IR drop: macro grids with their own straps, M8 and M9 at 5.4 um (the flow's estimate at r06's placement reads
+  VDD 1.05%, VSS 1.07%, fed at the sign-off's sources).
+- The `rtl` check's difference came from register names that synthesis changed; the RTL now keeps them.
+- The timing ECO stage (`make eco`) repairs the routed database against extracted wires with flavour swaps.
+- The outline is held at the frozen 418.77 x 139.59 um, and the floorplan check fails on any other die.
+- The bench holds APB wait states to the exact bounds of `doc/interface.rst` (all 30 mutants of the first set are
+  caught), plays small pictures back to back, and the registers' unit test aims a settings write at a picture's
+  first beat.
+- Hand-off: `make handoff` builds every view one corner a session; `views/` holds run r05's LEF and Liberty views
+  until the next signed-off run; `doc/test.rst` gives the BIST and scan descriptions.
 
 ## Using the repository
 
