@@ -34,6 +34,55 @@ proc failing {side margin} {
   find_timing_paths -path_delay $side -slack_max $margin -group_path_count 100000 -endpoint_path_count 1
 }
 
+# List the gates of a path between its launching and its capturing register, with their pins on the path. The
+# path's pins also run through the launching clock tree, and their order is not taken for granted: only what lies
+# between the two registers is data.
+proc data_cells {end} {
+  set pins [[$end path] pins]
+  set registers {}
+  for {set i 0} {$i < [llength $pins]} {incr i} {
+    set inst [sta::sta_to_db_inst [[lindex $pins $i] instance]]
+    if {$inst ne "NULL" && [[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend registers $i
+    }
+  }
+  set cells {}
+  if {[llength $registers] < 2} {
+    return $cells
+  }
+  foreach pin [lrange $pins [expr {[lindex $registers 0] + 1}] [expr {[lindex $registers end] - 1}]] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL"} continue
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} continue
+    set clock_net 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_net 1
+      }
+    }
+    if {!$clock_net} {
+      lappend cells [list $inst $pin]
+    }
+  }
+  return $cells
+}
+
+# Give the clock pin of the register that launches a path, or nothing for a path from a port
+proc launch_pin {end} {
+  set capture [sta::sta_to_db_inst [[$end pin] instance]]
+  foreach pin [[$end path] pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || $inst eq $capture} continue
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]] &&
+        [[sta::sta_to_db_pin $pin] isClocked]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
 # Swap the logic of each failing setup path to SLVT. The flavours share footprint and pins, so the wires stay.
 proc faster_master {master} {
   if {![regsub {_ASAP7_75t_[LR]$} [$master getName] {_ASAP7_75t_SL} name]} {
@@ -49,17 +98,11 @@ for {set round 0} {$round < 4} {incr round} {
   # Collect every cell first, since a swap invalidates the timing paths in hand
   set cells {}
   foreach end $ends {
-    set launched 0
-    foreach pin [[$end path] pins] {
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst eq "NULL"} continue
-      set master [$inst getMaster]
-      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
-        set launched 1
-        continue
+    foreach entry [data_cells $end] {
+      lassign $entry inst pin
+      if {[faster_master [$inst getMaster]] ni {"" NULL}} {
+        dict set cells [$inst getName] $inst
       }
-      if {!$launched || [$master isBlock] || [faster_master $master] in {"" NULL}} continue
-      dict set cells [$inst getName] $inst
     }
   }
   foreach inst [dict values $cells] {
@@ -104,21 +147,17 @@ for {set round 0} {$round < 2} {incr round} {
   # Collect every gate first, since a swap invalidates the timing paths in hand
   set candidates {}
   foreach end [failing min $hold_margin] {
-    set launched 0
-    foreach pin [[$end path] pins] {
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst eq "NULL"} continue
-      set master [$inst getMaster]
-      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
-        if {!$launched && [slower_master $master] ni {"" NULL}} {
-          dict set launches [$inst getName] [list $inst $pin]
-        }
-        set launched 1
-        continue
-      }
-      if {!$launched || [$master isBlock] || [slower_master $master] in {"" NULL}} continue
-      if {[sta::pin_direction $pin] eq "output"} {
+    foreach entry [data_cells $end] {
+      lassign $entry inst pin
+      if {[slower_master [$inst getMaster]] ni {"" NULL} && [sta::pin_direction $pin] eq "output"} {
         dict set candidates [$inst getName] [list $inst $pin]
+      }
+    }
+    set launch [launch_pin $end]
+    if {$launch ne ""} {
+      set inst [sta::sta_to_db_inst [$launch instance]]
+      if {[slower_master [$inst getMaster]] ni {"" NULL}} {
+        dict set launches [$inst getName] [list $inst $launch]
       }
     }
   }
