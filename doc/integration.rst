@@ -99,7 +99,7 @@ M5, those on the west edge on M4.
 
 .. Pin tables begin
 
-Written by ``scripts/lef_pins.py`` from ``slaney_bnr.lef`` of run r05. The block is 418.77 x 139.59 um. Coordinates
+Written by ``scripts/lef_pins.py`` from ``slaney_bnr.lef`` of run r06. The block is 418.77 x 139.59 um. Coordinates
 are pin centres in um from its lower left corner, and each edge lists its pins west to east or north to south.
 
 .. csv-table:: North edge, 38 pins
@@ -149,40 +149,40 @@ are pin centres in um from its lower left corner, and each edge lists its pins w
 
    ``m_axis_tvalid``, output, M5, 209.388, 0.042
    ``m_axis_tready``, input, M5, 209.484, 0.042
-   ``m_axis_tdata[29]``, output, M5, 251.820, 0.042
-   ``m_axis_tdata[21]``, output, M5, 251.916, 0.042
-   ``m_axis_tdata[26]``, output, M5, 252.012, 0.042
-   ``m_axis_tdata[24]``, output, M5, 252.396, 0.042
-   ``m_axis_tdata[28]``, output, M5, 252.492, 0.042
-   ``m_axis_tdata[22]``, output, M5, 252.588, 0.042
-   ``m_axis_tdata[25]``, output, M5, 252.684, 0.042
-   ``m_axis_tdata[30]``, output, M5, 253.068, 0.042
-   ``m_axis_tdata[27]``, output, M5, 253.356, 0.042
-   ``m_axis_tdata[23]``, output, M5, 253.836, 0.042
-   ``m_axis_tlast``, output, M5, 260.748, 0.042
-   ``m_axis_tuser``, output, M5, 263.052, 0.042
-   ``m_axis_tdata[31]``, output, M5, 266.796, 0.042
-   ``m_axis_tdata[0]``, output, M5, 272.652, 0.042
-   ``m_axis_tdata[19]``, output, M5, 273.804, 0.042
-   ``m_axis_tdata[20]``, output, M5, 274.188, 0.042
-   ``m_axis_tdata[1]``, output, M5, 275.628, 0.042
-   ``m_axis_tdata[3]``, output, M5, 277.452, 0.042
-   ``m_axis_tdata[18]``, output, M5, 278.220, 0.042
-   ``m_axis_tdata[17]``, output, M5, 280.620, 0.042
-   ``m_axis_tdata[2]``, output, M5, 280.716, 0.042
-   ``m_axis_tdata[4]``, output, M5, 281.964, 0.042
-   ``m_axis_tdata[16]``, output, M5, 283.308, 0.042
-   ``m_axis_tdata[5]``, output, M5, 283.788, 0.042
-   ``m_axis_tdata[15]``, output, M5, 286.284, 0.042
-   ``m_axis_tdata[7]``, output, M5, 286.668, 0.042
-   ``m_axis_tdata[6]``, output, M5, 287.724, 0.042
-   ``m_axis_tdata[9]``, output, M5, 288.588, 0.042
-   ``m_axis_tdata[8]``, output, M5, 288.780, 0.042
-   ``m_axis_tdata[10]``, output, M5, 288.876, 0.042
-   ``m_axis_tdata[14]``, output, M5, 289.068, 0.042
-   ``m_axis_tdata[12]``, output, M5, 294.924, 0.042
-   ``m_axis_tdata[11]``, output, M5, 295.596, 0.042
-   ``m_axis_tdata[13]``, output, M5, 295.788, 0.042
+   ``m_axis_tdata[23]``, output, M5, 276.204, 0.042
+   ``m_axis_tdata[21]``, output, M5, 276.300, 0.042
+   ``m_axis_tdata[28]``, output, M5, 276.492, 0.042
+   ``m_axis_tdata[24]``, output, M5, 277.260, 0.042
+   ``m_axis_tdata[27]``, output, M5, 277.644, 0.042
+   ``m_axis_tdata[22]``, output, M5, 277.836, 0.042
+   ``m_axis_tdata[29]``, output, M5, 278.124, 0.042
+   ``m_axis_tdata[26]``, output, M5, 278.220, 0.042
+   ``m_axis_tdata[30]``, output, M5, 278.604, 0.042
+   ``m_axis_tdata[25]``, output, M5, 279.180, 0.042
+   ``m_axis_tlast``, output, M5, 289.644, 0.042
+   ``m_axis_tdata[31]``, output, M5, 291.276, 0.042
+   ``m_axis_tuser``, output, M5, 291.372, 0.042
+   ``m_axis_tdata[20]``, output, M5, 295.884, 0.042
+   ``m_axis_tdata[0]``, output, M5, 296.556, 0.042
+   ``m_axis_tdata[19]``, output, M5, 297.516, 0.042
+   ``m_axis_tdata[18]``, output, M5, 298.764, 0.042
+   ``m_axis_tdata[1]``, output, M5, 299.148, 0.042
+   ``m_axis_tdata[16]``, output, M5, 300.300, 0.042
+   ``m_axis_tdata[3]``, output, M5, 301.644, 0.042
+   ``m_axis_tdata[17]``, output, M5, 301.836, 0.042
+   ``m_axis_tdata[2]``, output, M5, 303.084, 0.042
+   ``m_axis_tdata[15]``, output, M5, 304.716, 0.042
+   ``m_axis_tdata[4]``, output, M5, 305.484, 0.042
+   ``m_axis_tdata[5]``, output, M5, 307.020, 0.042
+   ``m_axis_tdata[14]``, output, M5, 307.788, 0.042
+   ``m_axis_tdata[6]``, output, M5, 308.844, 0.042
+   ``m_axis_tdata[12]``, output, M5, 309.804, 0.042
+   ``m_axis_tdata[7]``, output, M5, 310.188, 0.042
+   ``m_axis_tdata[11]``, output, M5, 311.244, 0.042
+   ``m_axis_tdata[13]``, output, M5, 311.628, 0.042
+   ``m_axis_tdata[8]``, output, M5, 312.204, 0.042
+   ``m_axis_tdata[10]``, output, M5, 313.548, 0.042
+   ``m_axis_tdata[9]``, output, M5, 314.028, 0.042
 
 .. csv-table:: West edge, 121 pins
    :header: Pin, Direction, Layer, x, y
@@ -197,117 +197,117 @@ are pin centres in um from its lower left corner, and each edge lists its pins w
    ``apb_wdata[30]``, input, M4, 0.042, 138.060
    ``apb_wdata[31]``, input, M4, 0.042, 137.964
    ``scan_en``, input, M4, 0.042, 137.868
-   ``scan_out[15]``, output, M4, 0.042, 125.580
-   ``scan_in[15]``, input, M4, 0.042, 119.436
-   ``scan_out[14]``, output, M4, 0.042, 112.428
-   ``scan_in[14]``, input, M4, 0.042, 109.068
-   ``scan_out[13]``, output, M4, 0.042, 105.708
-   ``scan_in[13]``, input, M4, 0.042, 101.196
-   ``scan_out[12]``, output, M4, 0.042, 94.668
-   ``scan_in[12]``, input, M4, 0.042, 88.332
-   ``scan_out[11]``, output, M4, 0.042, 87.564
-   ``scan_in[11]``, input, M4, 0.042, 79.692
-   ``scan_out[10]``, output, M4, 0.042, 74.700
-   ``scan_in[10]``, input, M4, 0.042, 70.476
-   ``scan_out[9]``, output, M4, 0.042, 66.252
-   ``scan_in[9]``, input, M4, 0.042, 64.140
-   ``apb_slverr``, output, M4, 0.042, 61.932
-   ``scan_mode``, input, M4, 0.042, 61.836
-   ``pclk``, input, M4, 0.042, 61.740
-   ``presetn``, input, M4, 0.042, 61.644
-   ``apb_sel``, input, M4, 0.042, 61.548
-   ``apb_ready``, output, M4, 0.042, 61.452
-   ``apb_enable``, input, M4, 0.042, 61.356
-   ``apb_addr[3]``, input, M4, 0.042, 61.260
-   ``apb_addr[4]``, input, M4, 0.042, 61.164
-   ``apb_addr[5]``, input, M4, 0.042, 61.068
-   ``apb_addr[11]``, input, M4, 0.042, 60.972
-   ``apb_addr[9]``, input, M4, 0.042, 60.876
-   ``apb_addr[10]``, input, M4, 0.042, 60.780
-   ``apb_addr[6]``, input, M4, 0.042, 60.684
-   ``apb_addr[2]``, input, M4, 0.042, 60.588
-   ``apb_write``, input, M4, 0.042, 60.492
-   ``apb_addr[7]``, input, M4, 0.042, 60.396
-   ``apb_addr[8]``, input, M4, 0.042, 60.300
-   ``apb_rdata[0]``, output, M4, 0.042, 59.724
-   ``bist_start``, input, M4, 0.042, 58.956
-   ``apb_wdata[22]``, input, M4, 0.042, 58.476
-   ``apb_wdata[24]``, input, M4, 0.042, 58.380
-   ``scan_out[8]``, output, M4, 0.042, 58.284
-   ``apb_wdata[0]``, input, M4, 0.042, 58.188
+   ``scan_out[15]``, output, M4, 0.042, 125.484
+   ``scan_in[15]``, input, M4, 0.042, 117.804
+   ``scan_out[14]``, output, M4, 0.042, 115.788
+   ``scan_in[14]``, input, M4, 0.042, 109.836
+   ``scan_out[13]``, output, M4, 0.042, 103.404
+   ``scan_in[13]``, input, M4, 0.042, 93.804
+   ``scan_out[12]``, output, M4, 0.042, 89.964
+   ``scan_in[12]``, input, M4, 0.042, 88.236
+   ``scan_out[11]``, output, M4, 0.042, 85.740
+   ``scan_in[11]``, input, M4, 0.042, 81.516
+   ``scan_out[10]``, output, M4, 0.042, 76.620
+   ``scan_in[10]``, input, M4, 0.042, 70.860
+   ``scan_in[9]``, input, M4, 0.042, 61.548
+   ``apb_addr[4]``, input, M4, 0.042, 60.684
+   ``apb_addr[5]``, input, M4, 0.042, 60.588
+   ``apb_addr[2]``, input, M4, 0.042, 60.492
+   ``apb_addr[6]``, input, M4, 0.042, 60.396
+   ``apb_addr[3]``, input, M4, 0.042, 60.108
+   ``apb_addr[7]``, input, M4, 0.042, 59.820
+   ``apb_write``, input, M4, 0.042, 59.724
+   ``apb_addr[8]``, input, M4, 0.042, 59.628
+   ``apb_wdata[0]``, input, M4, 0.042, 59.148
+   ``apb_wdata[10]``, input, M4, 0.042, 59.052
+   ``apb_wdata[14]``, input, M4, 0.042, 58.956
+   ``apb_wdata[16]``, input, M4, 0.042, 58.860
+   ``apb_wdata[15]``, input, M4, 0.042, 58.764
+   ``apb_wdata[6]``, input, M4, 0.042, 58.668
+   ``apb_wdata[8]``, input, M4, 0.042, 58.572
+   ``apb_wdata[7]``, input, M4, 0.042, 58.476
+   ``apb_wdata[12]``, input, M4, 0.042, 58.284
+   ``apb_wdata[9]``, input, M4, 0.042, 58.188
    ``apb_wdata[1]``, input, M4, 0.042, 58.092
-   ``bist_mode``, input, M4, 0.042, 57.996
-   ``apb_wdata[23]``, input, M4, 0.042, 57.900
-   ``apb_rdata[1]``, output, M4, 0.042, 57.708
-   ``apb_rdata[3]``, output, M4, 0.042, 57.132
-   ``apb_rdata[4]``, output, M4, 0.042, 56.844
-   ``apb_rdata[2]``, output, M4, 0.042, 56.172
-   ``apb_rdata[31]``, output, M4, 0.042, 55.884
-   ``apb_rdata[10]``, output, M4, 0.042, 55.788
-   ``apb_rdata[5]``, output, M4, 0.042, 55.692
-   ``apb_rdata[6]``, output, M4, 0.042, 55.596
-   ``bist_fail``, output, M4, 0.042, 55.500
-   ``bist_done``, output, M4, 0.042, 55.404
-   ``apb_rdata[8]``, output, M4, 0.042, 55.308
-   ``apb_rdata[30]``, output, M4, 0.042, 55.212
-   ``apb_rdata[18]``, output, M4, 0.042, 55.116
-   ``apb_rdata[29]``, output, M4, 0.042, 55.020
-   ``apb_rdata[22]``, output, M4, 0.042, 54.924
-   ``apb_rdata[7]``, output, M4, 0.042, 54.828
-   ``apb_rdata[12]``, output, M4, 0.042, 54.732
-   ``apb_rdata[17]``, output, M4, 0.042, 54.636
-   ``apb_rdata[19]``, output, M4, 0.042, 54.540
-   ``apb_rdata[25]``, output, M4, 0.042, 54.444
-   ``apb_rdata[26]``, output, M4, 0.042, 54.348
-   ``apb_rdata[24]``, output, M4, 0.042, 54.252
-   ``apb_rdata[27]``, output, M4, 0.042, 54.156
-   ``apb_rdata[16]``, output, M4, 0.042, 54.060
-   ``apb_rdata[23]``, output, M4, 0.042, 53.964
-   ``apb_rdata[9]``, output, M4, 0.042, 53.868
-   ``apb_rdata[28]``, output, M4, 0.042, 53.772
-   ``apb_rdata[21]``, output, M4, 0.042, 53.676
-   ``apb_rdata[15]``, output, M4, 0.042, 53.580
-   ``apb_rdata[14]``, output, M4, 0.042, 53.484
-   ``apb_rdata[20]``, output, M4, 0.042, 52.908
-   ``apb_rdata[11]``, output, M4, 0.042, 52.716
-   ``apb_rdata[13]``, output, M4, 0.042, 52.620
-   ``apb_wdata[19]``, input, M4, 0.042, 51.468
-   ``apb_wdata[21]``, input, M4, 0.042, 51.372
-   ``apb_wdata[4]``, input, M4, 0.042, 51.276
+   ``apb_wdata[13]``, input, M4, 0.042, 57.996
+   ``apb_wdata[4]``, input, M4, 0.042, 57.900
+   ``apb_wdata[24]``, input, M4, 0.042, 57.804
+   ``apb_wdata[5]``, input, M4, 0.042, 57.708
+   ``apb_wdata[3]``, input, M4, 0.042, 57.612
+   ``apb_wdata[2]``, input, M4, 0.042, 57.516
+   ``apb_addr[11]``, input, M4, 0.042, 57.420
+   ``apb_addr[9]``, input, M4, 0.042, 57.324
+   ``apb_addr[10]``, input, M4, 0.042, 57.228
+   ``apb_wdata[11]``, input, M4, 0.042, 57.036
+   ``apb_sel``, input, M4, 0.042, 56.940
+   ``apb_enable``, input, M4, 0.042, 56.844
+   ``apb_rdata[6]``, output, M4, 0.042, 56.748
+   ``apb_ready``, output, M4, 0.042, 56.652
+   ``apb_rdata[1]``, output, M4, 0.042, 56.460
+   ``apb_slverr``, output, M4, 0.042, 56.268
+   ``bist_start``, input, M4, 0.042, 55.788
+   ``apb_rdata[4]``, output, M4, 0.042, 55.692
+   ``apb_rdata[5]``, output, M4, 0.042, 55.596
+   ``apb_rdata[10]``, output, M4, 0.042, 55.404
+   ``apb_rdata[0]``, output, M4, 0.042, 55.212
+   ``apb_rdata[8]``, output, M4, 0.042, 55.116
+   ``apb_wdata[17]``, input, M4, 0.042, 55.020
+   ``apb_rdata[26]``, output, M4, 0.042, 54.924
+   ``scan_out[9]``, output, M4, 0.042, 54.828
+   ``apb_rdata[2]``, output, M4, 0.042, 54.732
+   ``apb_rdata[29]``, output, M4, 0.042, 54.636
+   ``presetn``, input, M4, 0.042, 54.540
+   ``apb_rdata[3]``, output, M4, 0.042, 54.444
+   ``apb_rdata[13]``, output, M4, 0.042, 54.348
+   ``apb_rdata[7]``, output, M4, 0.042, 54.252
+   ``apb_rdata[25]``, output, M4, 0.042, 54.060
+   ``apb_rdata[31]``, output, M4, 0.042, 53.964
+   ``scan_out[8]``, output, M4, 0.042, 53.868
+   ``apb_rdata[12]``, output, M4, 0.042, 53.772
+   ``apb_rdata[28]``, output, M4, 0.042, 53.484
+   ``scan_mode``, input, M4, 0.042, 53.196
+   ``pclk``, input, M4, 0.042, 53.100
+   ``apb_rdata[16]``, output, M4, 0.042, 53.004
+   ``apb_rdata[9]``, output, M4, 0.042, 52.908
+   ``apb_rdata[18]``, output, M4, 0.042, 52.716
+   ``apb_rdata[15]``, output, M4, 0.042, 52.620
+   ``apb_rdata[11]``, output, M4, 0.042, 52.524
+   ``apb_rdata[27]``, output, M4, 0.042, 52.428
+   ``bist_mode``, input, M4, 0.042, 52.332
+   ``apb_rdata[30]``, output, M4, 0.042, 52.236
+   ``apb_wdata[19]``, input, M4, 0.042, 52.140
+   ``apb_wdata[18]``, input, M4, 0.042, 52.044
+   ``apb_rdata[22]``, output, M4, 0.042, 51.948
+   ``apb_rdata[14]``, output, M4, 0.042, 51.852
+   ``apb_rdata[17]``, output, M4, 0.042, 51.756
+   ``apb_rdata[19]``, output, M4, 0.042, 51.564
+   ``apb_wdata[21]``, input, M4, 0.042, 51.276
    ``apb_wdata[20]``, input, M4, 0.042, 51.180
-   ``apb_wdata[18]``, input, M4, 0.042, 51.084
-   ``apb_wdata[17]``, input, M4, 0.042, 50.988
-   ``apb_wdata[12]``, input, M4, 0.042, 50.892
-   ``apb_wdata[11]``, input, M4, 0.042, 50.700
-   ``apb_wdata[2]``, input, M4, 0.042, 50.412
-   ``scan_in[8]``, input, M4, 0.042, 50.316
-   ``apb_wdata[16]``, input, M4, 0.042, 50.124
-   ``apb_wdata[15]``, input, M4, 0.042, 50.028
-   ``apb_wdata[3]``, input, M4, 0.042, 49.932
-   ``apb_wdata[14]``, input, M4, 0.042, 49.740
-   ``apb_wdata[7]``, input, M4, 0.042, 49.452
-   ``apb_wdata[8]``, input, M4, 0.042, 49.164
-   ``apb_wdata[13]``, input, M4, 0.042, 49.068
-   ``apb_wdata[6]``, input, M4, 0.042, 48.972
-   ``apb_wdata[9]``, input, M4, 0.042, 48.876
-   ``apb_wdata[5]``, input, M4, 0.042, 48.780
-   ``apb_wdata[10]``, input, M4, 0.042, 48.684
-   ``scan_out[7]``, output, M4, 0.042, 48.588
-   ``scan_in[7]``, input, M4, 0.042, 47.340
-   ``scan_out[6]``, output, M4, 0.042, 45.900
-   ``scan_in[6]``, input, M4, 0.042, 43.596
-   ``scan_out[5]``, output, M4, 0.042, 41.388
-   ``scan_in[5]``, input, M4, 0.042, 38.700
-   ``scan_out[4]``, output, M4, 0.042, 35.916
-   ``scan_in[4]``, input, M4, 0.042, 34.476
-   ``scan_out[3]``, output, M4, 0.042, 32.076
-   ``scan_in[3]``, input, M4, 0.042, 27.756
-   ``scan_out[2]``, output, M4, 0.042, 23.916
-   ``scan_in[2]``, input, M4, 0.042, 18.636
-   ``scan_out[1]``, output, M4, 0.042, 15.564
-   ``scan_in[1]``, input, M4, 0.042, 12.876
-   ``scan_out[0]``, output, M4, 0.042, 9.420
-   ``scan_in[0]``, input, M4, 0.042, 8.556
+   ``apb_wdata[23]``, input, M4, 0.042, 51.084
+   ``apb_rdata[24]``, output, M4, 0.042, 50.988
+   ``apb_wdata[22]``, input, M4, 0.042, 50.892
+   ``scan_in[8]``, input, M4, 0.042, 50.700
+   ``apb_rdata[23]``, output, M4, 0.042, 50.508
+   ``apb_rdata[21]``, output, M4, 0.042, 50.412
+   ``apb_rdata[20]``, output, M4, 0.042, 50.028
+   ``bist_fail``, output, M4, 0.042, 49.644
+   ``bist_done``, output, M4, 0.042, 48.300
+   ``scan_out[7]``, output, M4, 0.042, 47.628
+   ``scan_in[7]``, input, M4, 0.042, 46.188
+   ``scan_out[6]``, output, M4, 0.042, 45.036
+   ``scan_in[6]``, input, M4, 0.042, 42.924
+   ``scan_out[5]``, output, M4, 0.042, 42.156
+   ``scan_in[5]``, input, M4, 0.042, 39.660
+   ``scan_out[4]``, output, M4, 0.042, 36.684
+   ``scan_in[4]``, input, M4, 0.042, 34.764
+   ``scan_out[3]``, output, M4, 0.042, 30.636
+   ``scan_in[3]``, input, M4, 0.042, 28.812
+   ``scan_out[2]``, output, M4, 0.042, 23.532
+   ``scan_in[2]``, input, M4, 0.042, 20.556
+   ``scan_out[1]``, output, M4, 0.042, 16.140
+   ``scan_in[1]``, input, M4, 0.042, 13.356
+   ``scan_out[0]``, output, M4, 0.042, 9.804
+   ``scan_in[0]``, input, M4, 0.042, 4.332
 
 .. list-table:: Supply pins
    :header-rows: 1
@@ -320,16 +320,16 @@ are pin centres in um from its lower left corner, and each edge lists its pins w
      - Left edges x (um)
    * - ``VSS``
      - M9
-     - 19
+     - 76
      - 1.600
-     - 21.60
-     - 6.44 to 395.24
+     - 5.40
+     - 6.44 to 411.44
    * - ``VDD``
      - M9
-     - 19
+     - 76
      - 1.600
-     - 21.60
-     - 8.44 to 397.24
+     - 5.40
+     - 8.44 to 413.44
 
 .. Pin tables end
 

@@ -36,7 +36,7 @@ Run length
 ~~~~~~~~~~
 
 A run takes exactly 5,128 core cycles, as BIST_CYCLES reads after it (the bench's ``FIGURE bist_cycles 5128`` in
-the ``test=bist`` run of the r05 sign-off). From the rising edge of ``bist_start`` on the pin to the rise of
+the ``test=bist`` run of the r06 sign-off). From the rising edge of ``bist_start`` on the pin to the rise of
 ``bist_done`` the bench counted 5,131 cycles, since the pin is registered and its edge detected first. At 1.0 GHz a
 run takes 5.1 us, against the specification's limit of 25,000 cycles.
 
@@ -150,7 +150,7 @@ Gate-level evidence
 
 The sign-off command's ``gatesim`` check runs every bench run on the synthesized netlist and on the final netlist of
 the routed block, each from three random starts (memories and uninitialized state filled at random) and from all
-ones, with cells from Liberty and no delays. In the r05 sign-off these runs passed on the final netlist:
+ones, with cells from Liberty and no delays. In the r06 sign-off these runs passed on the final netlist:
 
 .. list-table::
    :header-rows: 1
@@ -177,27 +177,31 @@ Scan
 Chains
 ~~~~~~
 
-Of the 15,030 flip-flops of run r05, 15,020 are SDFH scan flip-flops on the 16 chains. The other ten are plain
+In run r06, 15,290 SDFH scan flip-flops stand on the 16 chains. The other ten flip-flops are plain
 flip-flops of the synchronizers: the two reset synchronizers, which are asynchronous, the synchronizer of the
 core-in-reset flag, and the request and acknowledge synchronizers of the register handshake. The chains are stitched
 by placement on the placed database. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The SDFH cells have only a
 QN output, so every stage inverts, and a chain of odd length gives the complement of its input.
 
-.. list-table:: Chains of run r05
+.. list-table:: Chains of run r06
    :header-rows: 1
 
    * - Chains
      - Flip-flops
      - Inversions
      - Polarity at ``scan_out``
-   * - 0, 4, 8, 12
-     - 938
-     - 938
-     - same
-   * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
-     - 939
-     - 939
+   * - 0, 2, 5, 8, 10, 13
+     - 955
+     - 955
      - inverted
+   * - 1, 3, 4, 6, 7, 9, 11, 12, 14, 15
+     - 956
+     - 956
+     - same
+
+Each chain takes its ``clk`` flip-flops first and its ``pclk`` flip-flops last. Where a chain passes from one tree
+to the other (chains 7 and 8), a lock-up latch (DLLx1, ``scan_lockup*``) holds the bit for half a cycle, so the
+chain shifts correctly whichever tree the clock reaches first. The latch adds no shift cycle.
 
 Chain description
 ~~~~~~~~~~~~~~~~~
@@ -221,8 +225,8 @@ has two kinds of lines:
 
 For example::
 
-    chain 0 scan_in[0] scan_out[0] 938 938 same
-    order 0 1 u_hist.near_word[46]$_DFF_P_ SDFHx1_ASAP7_75t_L 1
+    chain 1 scan_in[1] scan_out[1] 956 956 same
+    order 1 1 u_hist_bank0.wdata_q[53]$_DFF_P_ SDFHx1_ASAP7_75t_L 1
 
 To find the bit that a flip-flop holds after a shift, count back from its position. The flip-flop at position p
 holds the bit that entered ``scan_in`` p cycles earlier, inverted once for each inversion ahead of it (its own
@@ -251,7 +255,7 @@ Shift procedure
 
 Change ``scan_in`` away from the rising edge of ``clk`` and sample ``scan_out`` before the next rising edge. The
 port budgets of mode ``shift`` are 2 ns on ``scan_in`` and ``scan_out`` against ``clk``. Shifting a full chain takes
-939 cycles, 9.39 us. Every chain shifts on the same clock, so no chain needs a lockup latch.
+956 cycles, 9.56 us. Every chain shifts on ``clk``.
 
 States in scan mode
 ~~~~~~~~~~~~~~~~~~~
@@ -287,11 +291,10 @@ polarity. You can also give it the hand-off netlist and chain description::
     tests/scan/run.sh build/slaney_bnr/results/asap7/slaney_bnr/base/6_final.odb build/scan
     tests/scan/run.sh --netlist build/handoff/slaney_bnr.v build/handoff/scan_chains.txt build/scan-handoff
 
-On the final database of run r05 every chain passed, and so it did on the hand-off netlist and chain description
-of that run::
+On the final database of run r06 every chain passed::
 
-    PASS  chain  0:  938 flip-flops,     same, 513 bits
-    PASS  chain  1:  939 flip-flops, inverted, 512 bits
+    PASS  chain  0:  955 flip-flops, inverted, 513 bits
+    PASS  chain  1:  956 flip-flops,     same, 512 bits
     ...
     SCAN SHIFT PASS (0 of 16 chains failed)
 

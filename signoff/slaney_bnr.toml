@@ -170,3 +170,47 @@ sources.VSS = [
   ["M9", 331.24, 105.9], ["M9", 331.24, 111.9], ["M9", 331.24, 117.9],
   ["M9", 374.44, 105.9], ["M9", 374.44, 111.9], ["M9", 374.44, 117.9],
 ]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.req", "u_core_regs.ack"]
+reason = "request and acknowledge of the register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.req_addr", "u_apb_regs.req_wdata", "u_apb_regs.req_write"]
+reason = "held stable while the request is high, and taken only after the request's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.ack_rdata", "u_core_regs.ack_error"]
+reason = "held stable while the acknowledge is high, and taken only after the acknowledge's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_resets.u_core_reset_sync.meta_n", "u_resets.u_core_reset_sync.rst_n_out"]
+reason = "core reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_resets.u_apb_reset_sync.meta_n", "u_resets.u_apb_reset_sync.rst_n_out"]
+reason = "APB reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_resets.u_core_reset_sync.rst_n_out"]
+reason = "the core's reset state, synchronized into the APB domain for SYS_STATUS.core_in_reset"
+
+# Inputs that the specification leaves unused
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "the APB address is a byte address of 32-bit registers, so its two low bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "no writable register field lies above bit 24, where PIC_SIZE.height_mb ends"

@@ -22,7 +22,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 60.768 0.084 60.792 ;
+        RECT  0 57.216 0.084 57.24 ;
     END
   END apb_addr[10]
   PIN apb_addr[11]
@@ -30,7 +30,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 60.96 0.084 60.984 ;
+        RECT  0 57.408 0.084 57.432 ;
     END
   END apb_addr[11]
   PIN apb_addr[1]
@@ -46,7 +46,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 60.576 0.084 60.6 ;
+        RECT  0 60.48 0.084 60.504 ;
     END
   END apb_addr[2]
   PIN apb_addr[3]
@@ -54,7 +54,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.248 0.084 61.272 ;
+        RECT  0 60.096 0.084 60.12 ;
     END
   END apb_addr[3]
   PIN apb_addr[4]
@@ -62,7 +62,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.152 0.084 61.176 ;
+        RECT  0 60.672 0.084 60.696 ;
     END
   END apb_addr[4]
   PIN apb_addr[5]
@@ -70,7 +70,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.056 0.084 61.08 ;
+        RECT  0 60.576 0.084 60.6 ;
     END
   END apb_addr[5]
   PIN apb_addr[6]
@@ -78,7 +78,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 60.672 0.084 60.696 ;
+        RECT  0 60.384 0.084 60.408 ;
     END
   END apb_addr[6]
   PIN apb_addr[7]
@@ -86,7 +86,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 60.384 0.084 60.408 ;
+        RECT  0 59.808 0.084 59.832 ;
     END
   END apb_addr[7]
   PIN apb_addr[8]
@@ -94,7 +94,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 60.288 0.084 60.312 ;
+        RECT  0 59.616 0.084 59.64 ;
     END
   END apb_addr[8]
   PIN apb_addr[9]
@@ -102,7 +102,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 60.864 0.084 60.888 ;
+        RECT  0 57.312 0.084 57.336 ;
     END
   END apb_addr[9]
   PIN apb_enable
@@ -110,7 +110,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.344 0.084 61.368 ;
+        RECT  0 56.832 0.084 56.856 ;
     END
   END apb_enable
   PIN apb_rdata[0]
@@ -118,7 +118,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.712 0.084 59.736 ;
+        RECT  0 55.2 0.084 55.224 ;
     END
   END apb_rdata[0]
   PIN apb_rdata[10]
@@ -126,7 +126,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.776 0.084 55.8 ;
+        RECT  0 55.392 0.084 55.416 ;
     END
   END apb_rdata[10]
   PIN apb_rdata[11]
@@ -134,7 +134,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 52.704 0.084 52.728 ;
+        RECT  0 52.512 0.084 52.536 ;
     END
   END apb_rdata[11]
   PIN apb_rdata[12]
@@ -142,7 +142,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 54.72 0.084 54.744 ;
+        RECT  0 53.76 0.084 53.784 ;
     END
   END apb_rdata[12]
   PIN apb_rdata[13]
@@ -150,7 +150,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 52.608 0.084 52.632 ;
+        RECT  0 54.336 0.084 54.36 ;
     END
   END apb_rdata[13]
   PIN apb_rdata[14]
@@ -158,7 +158,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 53.472 0.084 53.496 ;
+        RECT  0 51.84 0.084 51.864 ;
     END
   END apb_rdata[14]
   PIN apb_rdata[15]
@@ -166,7 +166,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 53.568 0.084 53.592 ;
+        RECT  0 52.608 0.084 52.632 ;
     END
   END apb_rdata[15]
   PIN apb_rdata[16]
@@ -174,7 +174,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 54.048 0.084 54.072 ;
+        RECT  0 52.992 0.084 53.016 ;
     END
   END apb_rdata[16]
   PIN apb_rdata[17]
@@ -182,7 +182,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 54.624 0.084 54.648 ;
+        RECT  0 51.744 0.084 51.768 ;
     END
   END apb_rdata[17]
   PIN apb_rdata[18]
@@ -190,7 +190,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.104 0.084 55.128 ;
+        RECT  0 52.704 0.084 52.728 ;
     END
   END apb_rdata[18]
   PIN apb_rdata[19]
@@ -198,7 +198,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 54.528 0.084 54.552 ;
+        RECT  0 51.552 0.084 51.576 ;
     END
   END apb_rdata[19]
   PIN apb_rdata[1]
@@ -206,7 +206,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 57.696 0.084 57.72 ;
+        RECT  0 56.448 0.084 56.472 ;
     END
   END apb_rdata[1]
   PIN apb_rdata[20]
@@ -214,7 +214,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 52.896 0.084 52.92 ;
+        RECT  0 50.016 0.084 50.04 ;
     END
   END apb_rdata[20]
   PIN apb_rdata[21]
@@ -222,7 +222,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 53.664 0.084 53.688 ;
+        RECT  0 50.4 0.084 50.424 ;
     END
   END apb_rdata[21]
   PIN apb_rdata[22]
@@ -230,7 +230,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 54.912 0.084 54.936 ;
+        RECT  0 51.936 0.084 51.96 ;
     END
   END apb_rdata[22]
   PIN apb_rdata[23]
@@ -238,7 +238,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 53.952 0.084 53.976 ;
+        RECT  0 50.496 0.084 50.52 ;
     END
   END apb_rdata[23]
   PIN apb_rdata[24]
@@ -246,7 +246,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 54.24 0.084 54.264 ;
+        RECT  0 50.976 0.084 51 ;
     END
   END apb_rdata[24]
   PIN apb_rdata[25]
@@ -254,7 +254,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 54.432 0.084 54.456 ;
+        RECT  0 54.048 0.084 54.072 ;
     END
   END apb_rdata[25]
   PIN apb_rdata[26]
@@ -262,7 +262,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 54.336 0.084 54.36 ;
+        RECT  0 54.912 0.084 54.936 ;
     END
   END apb_rdata[26]
   PIN apb_rdata[27]
@@ -270,7 +270,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 54.144 0.084 54.168 ;
+        RECT  0 52.416 0.084 52.44 ;
     END
   END apb_rdata[27]
   PIN apb_rdata[28]
@@ -278,7 +278,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 53.76 0.084 53.784 ;
+        RECT  0 53.472 0.084 53.496 ;
     END
   END apb_rdata[28]
   PIN apb_rdata[29]
@@ -286,7 +286,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.008 0.084 55.032 ;
+        RECT  0 54.624 0.084 54.648 ;
     END
   END apb_rdata[29]
   PIN apb_rdata[2]
@@ -294,7 +294,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.16 0.084 56.184 ;
+        RECT  0 54.72 0.084 54.744 ;
     END
   END apb_rdata[2]
   PIN apb_rdata[30]
@@ -302,7 +302,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.2 0.084 55.224 ;
+        RECT  0 52.224 0.084 52.248 ;
     END
   END apb_rdata[30]
   PIN apb_rdata[31]
@@ -310,7 +310,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.872 0.084 55.896 ;
+        RECT  0 53.952 0.084 53.976 ;
     END
   END apb_rdata[31]
   PIN apb_rdata[3]
@@ -318,7 +318,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 57.12 0.084 57.144 ;
+        RECT  0 54.432 0.084 54.456 ;
     END
   END apb_rdata[3]
   PIN apb_rdata[4]
@@ -326,7 +326,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.832 0.084 56.856 ;
+        RECT  0 55.68 0.084 55.704 ;
     END
   END apb_rdata[4]
   PIN apb_rdata[5]
@@ -334,7 +334,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.68 0.084 55.704 ;
+        RECT  0 55.584 0.084 55.608 ;
     END
   END apb_rdata[5]
   PIN apb_rdata[6]
@@ -342,7 +342,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.584 0.084 55.608 ;
+        RECT  0 56.736 0.084 56.76 ;
     END
   END apb_rdata[6]
   PIN apb_rdata[7]
@@ -350,7 +350,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 54.816 0.084 54.84 ;
+        RECT  0 54.24 0.084 54.264 ;
     END
   END apb_rdata[7]
   PIN apb_rdata[8]
@@ -358,7 +358,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.296 0.084 55.32 ;
+        RECT  0 55.104 0.084 55.128 ;
     END
   END apb_rdata[8]
   PIN apb_rdata[9]
@@ -366,7 +366,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 53.856 0.084 53.88 ;
+        RECT  0 52.896 0.084 52.92 ;
     END
   END apb_rdata[9]
   PIN apb_ready
@@ -374,7 +374,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.44 0.084 61.464 ;
+        RECT  0 56.64 0.084 56.664 ;
     END
   END apb_ready
   PIN apb_sel
@@ -382,7 +382,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.536 0.084 61.56 ;
+        RECT  0 56.928 0.084 56.952 ;
     END
   END apb_sel
   PIN apb_slverr
@@ -390,7 +390,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.92 0.084 61.944 ;
+        RECT  0 56.256 0.084 56.28 ;
     END
   END apb_slverr
   PIN apb_wdata[0]
@@ -398,7 +398,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.176 0.084 58.2 ;
+        RECT  0 59.136 0.084 59.16 ;
     END
   END apb_wdata[0]
   PIN apb_wdata[10]
@@ -406,7 +406,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 48.672 0.084 48.696 ;
+        RECT  0 59.04 0.084 59.064 ;
     END
   END apb_wdata[10]
   PIN apb_wdata[11]
@@ -414,7 +414,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.688 0.084 50.712 ;
+        RECT  0 57.024 0.084 57.048 ;
     END
   END apb_wdata[11]
   PIN apb_wdata[12]
@@ -422,7 +422,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.88 0.084 50.904 ;
+        RECT  0 58.272 0.084 58.296 ;
     END
   END apb_wdata[12]
   PIN apb_wdata[13]
@@ -430,7 +430,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 49.056 0.084 49.08 ;
+        RECT  0 57.984 0.084 58.008 ;
     END
   END apb_wdata[13]
   PIN apb_wdata[14]
@@ -438,7 +438,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 49.728 0.084 49.752 ;
+        RECT  0 58.944 0.084 58.968 ;
     END
   END apb_wdata[14]
   PIN apb_wdata[15]
@@ -446,7 +446,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.016 0.084 50.04 ;
+        RECT  0 58.752 0.084 58.776 ;
     END
   END apb_wdata[15]
   PIN apb_wdata[16]
@@ -454,7 +454,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.112 0.084 50.136 ;
+        RECT  0 58.848 0.084 58.872 ;
     END
   END apb_wdata[16]
   PIN apb_wdata[17]
@@ -462,7 +462,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.976 0.084 51 ;
+        RECT  0 55.008 0.084 55.032 ;
     END
   END apb_wdata[17]
   PIN apb_wdata[18]
@@ -470,7 +470,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.072 0.084 51.096 ;
+        RECT  0 52.032 0.084 52.056 ;
     END
   END apb_wdata[18]
   PIN apb_wdata[19]
@@ -478,7 +478,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.456 0.084 51.48 ;
+        RECT  0 52.128 0.084 52.152 ;
     END
   END apb_wdata[19]
   PIN apb_wdata[1]
@@ -502,7 +502,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.36 0.084 51.384 ;
+        RECT  0 51.264 0.084 51.288 ;
     END
   END apb_wdata[21]
   PIN apb_wdata[22]
@@ -510,7 +510,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.464 0.084 58.488 ;
+        RECT  0 50.88 0.084 50.904 ;
     END
   END apb_wdata[22]
   PIN apb_wdata[23]
@@ -518,7 +518,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 57.888 0.084 57.912 ;
+        RECT  0 51.072 0.084 51.096 ;
     END
   END apb_wdata[23]
   PIN apb_wdata[24]
@@ -526,7 +526,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.368 0.084 58.392 ;
+        RECT  0 57.792 0.084 57.816 ;
     END
   END apb_wdata[24]
   PIN apb_wdata[25]
@@ -574,7 +574,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.4 0.084 50.424 ;
+        RECT  0 57.504 0.084 57.528 ;
     END
   END apb_wdata[2]
   PIN apb_wdata[30]
@@ -598,7 +598,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 49.92 0.084 49.944 ;
+        RECT  0 57.6 0.084 57.624 ;
     END
   END apb_wdata[3]
   PIN apb_wdata[4]
@@ -606,7 +606,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.264 0.084 51.288 ;
+        RECT  0 57.888 0.084 57.912 ;
     END
   END apb_wdata[4]
   PIN apb_wdata[5]
@@ -614,7 +614,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 48.768 0.084 48.792 ;
+        RECT  0 57.696 0.084 57.72 ;
     END
   END apb_wdata[5]
   PIN apb_wdata[6]
@@ -622,7 +622,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 48.96 0.084 48.984 ;
+        RECT  0 58.656 0.084 58.68 ;
     END
   END apb_wdata[6]
   PIN apb_wdata[7]
@@ -630,7 +630,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 49.44 0.084 49.464 ;
+        RECT  0 58.464 0.084 58.488 ;
     END
   END apb_wdata[7]
   PIN apb_wdata[8]
@@ -638,7 +638,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 49.152 0.084 49.176 ;
+        RECT  0 58.56 0.084 58.584 ;
     END
   END apb_wdata[8]
   PIN apb_wdata[9]
@@ -646,7 +646,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 48.864 0.084 48.888 ;
+        RECT  0 58.176 0.084 58.2 ;
     END
   END apb_wdata[9]
   PIN apb_write
@@ -654,7 +654,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 60.48 0.084 60.504 ;
+        RECT  0 59.712 0.084 59.736 ;
     END
   END apb_write
   PIN bist_done
@@ -662,7 +662,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.392 0.084 55.416 ;
+        RECT  0 48.288 0.084 48.312 ;
     END
   END bist_done
   PIN bist_fail
@@ -670,7 +670,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.488 0.084 55.512 ;
+        RECT  0 49.632 0.084 49.656 ;
     END
   END bist_fail
   PIN bist_mode
@@ -678,7 +678,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 57.984 0.084 58.008 ;
+        RECT  0 52.32 0.084 52.344 ;
     END
   END bist_mode
   PIN bist_start
@@ -686,7 +686,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.944 0.084 58.968 ;
+        RECT  0 55.776 0.084 55.8 ;
     END
   END bist_start
   PIN clk
@@ -702,7 +702,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  272.64 0 272.664 0.084 ;
+        RECT  296.544 0 296.568 0.084 ;
     END
   END m_axis_tdata[0]
   PIN m_axis_tdata[10]
@@ -710,7 +710,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  288.864 0 288.888 0.084 ;
+        RECT  313.536 0 313.56 0.084 ;
     END
   END m_axis_tdata[10]
   PIN m_axis_tdata[11]
@@ -718,7 +718,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  295.584 0 295.608 0.084 ;
+        RECT  311.232 0 311.256 0.084 ;
     END
   END m_axis_tdata[11]
   PIN m_axis_tdata[12]
@@ -726,7 +726,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  294.912 0 294.936 0.084 ;
+        RECT  309.792 0 309.816 0.084 ;
     END
   END m_axis_tdata[12]
   PIN m_axis_tdata[13]
@@ -734,7 +734,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  295.776 0 295.8 0.084 ;
+        RECT  311.616 0 311.64 0.084 ;
     END
   END m_axis_tdata[13]
   PIN m_axis_tdata[14]
@@ -742,7 +742,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  289.056 0 289.08 0.084 ;
+        RECT  307.776 0 307.8 0.084 ;
     END
   END m_axis_tdata[14]
   PIN m_axis_tdata[15]
@@ -750,7 +750,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  286.272 0 286.296 0.084 ;
+        RECT  304.704 0 304.728 0.084 ;
     END
   END m_axis_tdata[15]
   PIN m_axis_tdata[16]
@@ -758,7 +758,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  283.296 0 283.32 0.084 ;
+        RECT  300.288 0 300.312 0.084 ;
     END
   END m_axis_tdata[16]
   PIN m_axis_tdata[17]
@@ -766,7 +766,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  280.608 0 280.632 0.084 ;
+        RECT  301.824 0 301.848 0.084 ;
     END
   END m_axis_tdata[17]
   PIN m_axis_tdata[18]
@@ -774,7 +774,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  278.208 0 278.232 0.084 ;
+        RECT  298.752 0 298.776 0.084 ;
     END
   END m_axis_tdata[18]
   PIN m_axis_tdata[19]
@@ -782,7 +782,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  273.792 0 273.816 0.084 ;
+        RECT  297.504 0 297.528 0.084 ;
     END
   END m_axis_tdata[19]
   PIN m_axis_tdata[1]
@@ -790,7 +790,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  275.616 0 275.64 0.084 ;
+        RECT  299.136 0 299.16 0.084 ;
     END
   END m_axis_tdata[1]
   PIN m_axis_tdata[20]
@@ -798,7 +798,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  274.176 0 274.2 0.084 ;
+        RECT  295.872 0 295.896 0.084 ;
     END
   END m_axis_tdata[20]
   PIN m_axis_tdata[21]
@@ -806,7 +806,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  251.904 0 251.928 0.084 ;
+        RECT  276.288 0 276.312 0.084 ;
     END
   END m_axis_tdata[21]
   PIN m_axis_tdata[22]
@@ -814,7 +814,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  252.576 0 252.6 0.084 ;
+        RECT  277.824 0 277.848 0.084 ;
     END
   END m_axis_tdata[22]
   PIN m_axis_tdata[23]
@@ -822,7 +822,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  253.824 0 253.848 0.084 ;
+        RECT  276.192 0 276.216 0.084 ;
     END
   END m_axis_tdata[23]
   PIN m_axis_tdata[24]
@@ -830,7 +830,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  252.384 0 252.408 0.084 ;
+        RECT  277.248 0 277.272 0.084 ;
     END
   END m_axis_tdata[24]
   PIN m_axis_tdata[25]
@@ -838,7 +838,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  252.672 0 252.696 0.084 ;
+        RECT  279.168 0 279.192 0.084 ;
     END
   END m_axis_tdata[25]
   PIN m_axis_tdata[26]
@@ -846,7 +846,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  252 0 252.024 0.084 ;
+        RECT  278.208 0 278.232 0.084 ;
     END
   END m_axis_tdata[26]
   PIN m_axis_tdata[27]
@@ -854,7 +854,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  253.344 0 253.368 0.084 ;
+        RECT  277.632 0 277.656 0.084 ;
     END
   END m_axis_tdata[27]
   PIN m_axis_tdata[28]
@@ -862,7 +862,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  252.48 0 252.504 0.084 ;
+        RECT  276.48 0 276.504 0.084 ;
     END
   END m_axis_tdata[28]
   PIN m_axis_tdata[29]
@@ -870,7 +870,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  251.808 0 251.832 0.084 ;
+        RECT  278.112 0 278.136 0.084 ;
     END
   END m_axis_tdata[29]
   PIN m_axis_tdata[2]
@@ -878,7 +878,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  280.704 0 280.728 0.084 ;
+        RECT  303.072 0 303.096 0.084 ;
     END
   END m_axis_tdata[2]
   PIN m_axis_tdata[30]
@@ -886,7 +886,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  253.056 0 253.08 0.084 ;
+        RECT  278.592 0 278.616 0.084 ;
     END
   END m_axis_tdata[30]
   PIN m_axis_tdata[31]
@@ -894,7 +894,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  266.784 0 266.808 0.084 ;
+        RECT  291.264 0 291.288 0.084 ;
     END
   END m_axis_tdata[31]
   PIN m_axis_tdata[3]
@@ -902,7 +902,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  277.44 0 277.464 0.084 ;
+        RECT  301.632 0 301.656 0.084 ;
     END
   END m_axis_tdata[3]
   PIN m_axis_tdata[4]
@@ -910,7 +910,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  281.952 0 281.976 0.084 ;
+        RECT  305.472 0 305.496 0.084 ;
     END
   END m_axis_tdata[4]
   PIN m_axis_tdata[5]
@@ -918,7 +918,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  283.776 0 283.8 0.084 ;
+        RECT  307.008 0 307.032 0.084 ;
     END
   END m_axis_tdata[5]
   PIN m_axis_tdata[6]
@@ -926,7 +926,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  287.712 0 287.736 0.084 ;
+        RECT  308.832 0 308.856 0.084 ;
     END
   END m_axis_tdata[6]
   PIN m_axis_tdata[7]
@@ -934,7 +934,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  286.656 0 286.68 0.084 ;
+        RECT  310.176 0 310.2 0.084 ;
     END
   END m_axis_tdata[7]
   PIN m_axis_tdata[8]
@@ -942,7 +942,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  288.768 0 288.792 0.084 ;
+        RECT  312.192 0 312.216 0.084 ;
     END
   END m_axis_tdata[8]
   PIN m_axis_tdata[9]
@@ -950,7 +950,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  288.576 0 288.6 0.084 ;
+        RECT  314.016 0 314.04 0.084 ;
     END
   END m_axis_tdata[9]
   PIN m_axis_tlast
@@ -958,7 +958,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  260.736 0 260.76 0.084 ;
+        RECT  289.632 0 289.656 0.084 ;
     END
   END m_axis_tlast
   PIN m_axis_tready
@@ -974,7 +974,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  263.04 0 263.064 0.084 ;
+        RECT  291.36 0 291.384 0.084 ;
     END
   END m_axis_tuser
   PIN m_axis_tvalid
@@ -990,7 +990,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.728 0.084 61.752 ;
+        RECT  0 53.088 0.084 53.112 ;
     END
   END pclk
   PIN presetn
@@ -998,7 +998,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.632 0.084 61.656 ;
+        RECT  0 54.528 0.084 54.552 ;
     END
   END presetn
   PIN rst_n
@@ -1310,7 +1310,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 8.544 0.084 8.568 ;
+        RECT  0 4.32 0.084 4.344 ;
     END
   END scan_in[0]
   PIN scan_in[10]
@@ -1318,7 +1318,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 70.464 0.084 70.488 ;
+        RECT  0 70.848 0.084 70.872 ;
     END
   END scan_in[10]
   PIN scan_in[11]
@@ -1326,7 +1326,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 79.68 0.084 79.704 ;
+        RECT  0 81.504 0.084 81.528 ;
     END
   END scan_in[11]
   PIN scan_in[12]
@@ -1334,7 +1334,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 88.32 0.084 88.344 ;
+        RECT  0 88.224 0.084 88.248 ;
     END
   END scan_in[12]
   PIN scan_in[13]
@@ -1342,7 +1342,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 101.184 0.084 101.208 ;
+        RECT  0 93.792 0.084 93.816 ;
     END
   END scan_in[13]
   PIN scan_in[14]
@@ -1350,7 +1350,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 109.056 0.084 109.08 ;
+        RECT  0 109.824 0.084 109.848 ;
     END
   END scan_in[14]
   PIN scan_in[15]
@@ -1358,7 +1358,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 119.424 0.084 119.448 ;
+        RECT  0 117.792 0.084 117.816 ;
     END
   END scan_in[15]
   PIN scan_in[1]
@@ -1366,7 +1366,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 12.864 0.084 12.888 ;
+        RECT  0 13.344 0.084 13.368 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -1374,7 +1374,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 18.624 0.084 18.648 ;
+        RECT  0 20.544 0.084 20.568 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -1382,7 +1382,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 27.744 0.084 27.768 ;
+        RECT  0 28.8 0.084 28.824 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -1390,7 +1390,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 34.464 0.084 34.488 ;
+        RECT  0 34.752 0.084 34.776 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -1398,7 +1398,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 38.688 0.084 38.712 ;
+        RECT  0 39.648 0.084 39.672 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -1406,7 +1406,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 43.584 0.084 43.608 ;
+        RECT  0 42.912 0.084 42.936 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -1414,7 +1414,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 47.328 0.084 47.352 ;
+        RECT  0 46.176 0.084 46.2 ;
     END
   END scan_in[7]
   PIN scan_in[8]
@@ -1422,7 +1422,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.304 0.084 50.328 ;
+        RECT  0 50.688 0.084 50.712 ;
     END
   END scan_in[8]
   PIN scan_in[9]
@@ -1430,7 +1430,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 64.128 0.084 64.152 ;
+        RECT  0 61.536 0.084 61.56 ;
     END
   END scan_in[9]
   PIN scan_mode
@@ -1438,7 +1438,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 61.824 0.084 61.848 ;
+        RECT  0 53.184 0.084 53.208 ;
     END
   END scan_mode
   PIN scan_out[0]
@@ -1446,7 +1446,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 9.408 0.084 9.432 ;
+        RECT  0 9.792 0.084 9.816 ;
     END
   END scan_out[0]
   PIN scan_out[10]
@@ -1454,7 +1454,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 74.688 0.084 74.712 ;
+        RECT  0 76.608 0.084 76.632 ;
     END
   END scan_out[10]
   PIN scan_out[11]
@@ -1462,7 +1462,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 87.552 0.084 87.576 ;
+        RECT  0 85.728 0.084 85.752 ;
     END
   END scan_out[11]
   PIN scan_out[12]
@@ -1470,7 +1470,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 94.656 0.084 94.68 ;
+        RECT  0 89.952 0.084 89.976 ;
     END
   END scan_out[12]
   PIN scan_out[13]
@@ -1478,7 +1478,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 105.696 0.084 105.72 ;
+        RECT  0 103.392 0.084 103.416 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -1486,7 +1486,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 112.416 0.084 112.44 ;
+        RECT  0 115.776 0.084 115.8 ;
     END
   END scan_out[14]
   PIN scan_out[15]
@@ -1494,7 +1494,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 125.568 0.084 125.592 ;
+        RECT  0 125.472 0.084 125.496 ;
     END
   END scan_out[15]
   PIN scan_out[1]
@@ -1502,7 +1502,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 15.552 0.084 15.576 ;
+        RECT  0 16.128 0.084 16.152 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1510,7 +1510,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 23.904 0.084 23.928 ;
+        RECT  0 23.52 0.084 23.544 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1518,7 +1518,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 32.064 0.084 32.088 ;
+        RECT  0 30.624 0.084 30.648 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1526,7 +1526,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 35.904 0.084 35.928 ;
+        RECT  0 36.672 0.084 36.696 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1534,7 +1534,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 41.376 0.084 41.4 ;
+        RECT  0 42.144 0.084 42.168 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1542,7 +1542,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 45.888 0.084 45.912 ;
+        RECT  0 45.024 0.084 45.048 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1550,7 +1550,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 48.576 0.084 48.6 ;
+        RECT  0 47.616 0.084 47.64 ;
     END
   END scan_out[7]
   PIN scan_out[8]
@@ -1558,7 +1558,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.272 0.084 58.296 ;
+        RECT  0 53.856 0.084 53.88 ;
     END
   END scan_out[8]
   PIN scan_out[9]
@@ -1566,7 +1566,7 @@ MACRO slaney_bnr
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 66.24 0.084 66.264 ;
+        RECT  0 54.816 0.084 54.84 ;
     END
   END scan_out[9]
   PIN VSS
@@ -1574,60 +1574,231 @@ MACRO slaney_bnr
     USE GROUND ;
     PORT
       LAYER M9 ;
+        RECT  411.44 139.55 413.04 139.59 ;
+        RECT  411.44 0 413.04 0.04 ;
+        RECT  411.44 0 413.04 139.59 ;
+        RECT  406.04 139.55 407.64 139.59 ;
+        RECT  406.04 0 407.64 0.04 ;
+        RECT  406.04 0 407.64 139.59 ;
+        RECT  400.64 139.55 402.24 139.59 ;
+        RECT  400.64 0 402.24 0.04 ;
+        RECT  400.64 0 402.24 139.59 ;
         RECT  395.24 139.55 396.84 139.59 ;
         RECT  395.24 0 396.84 0.04 ;
         RECT  395.24 0 396.84 139.59 ;
+        RECT  389.84 139.55 391.44 139.59 ;
+        RECT  389.84 0 391.44 0.04 ;
+        RECT  389.84 0 391.44 139.59 ;
+        RECT  384.44 139.55 386.04 139.59 ;
+        RECT  384.44 0 386.04 0.04 ;
+        RECT  384.44 0 386.04 139.59 ;
+        RECT  379.04 139.55 380.64 139.59 ;
+        RECT  379.04 0 380.64 0.04 ;
+        RECT  379.04 0 380.64 139.59 ;
         RECT  373.64 139.55 375.24 139.59 ;
         RECT  373.64 0 375.24 0.04 ;
         RECT  373.64 0 375.24 139.59 ;
+        RECT  368.24 139.55 369.84 139.59 ;
+        RECT  368.24 0 369.84 0.04 ;
+        RECT  368.24 0 369.84 139.59 ;
+        RECT  362.84 139.55 364.44 139.59 ;
+        RECT  362.84 0 364.44 0.04 ;
+        RECT  362.84 0 364.44 139.59 ;
+        RECT  357.44 139.55 359.04 139.59 ;
+        RECT  357.44 0 359.04 0.04 ;
+        RECT  357.44 0 359.04 139.59 ;
         RECT  352.04 139.55 353.64 139.59 ;
         RECT  352.04 0 353.64 0.04 ;
         RECT  352.04 0 353.64 139.59 ;
+        RECT  346.64 139.55 348.24 139.59 ;
+        RECT  346.64 0 348.24 0.04 ;
+        RECT  346.64 0 348.24 139.59 ;
+        RECT  341.24 139.55 342.84 139.59 ;
+        RECT  341.24 0 342.84 0.04 ;
+        RECT  341.24 0 342.84 139.59 ;
+        RECT  335.84 139.55 337.44 139.59 ;
+        RECT  335.84 0 337.44 0.04 ;
+        RECT  335.84 0 337.44 139.59 ;
         RECT  330.44 139.55 332.04 139.59 ;
         RECT  330.44 0 332.04 0.04 ;
         RECT  330.44 0 332.04 139.59 ;
+        RECT  325.04 139.55 326.64 139.59 ;
+        RECT  325.04 0 326.64 0.04 ;
+        RECT  325.04 0 326.64 139.59 ;
+        RECT  319.64 139.55 321.24 139.59 ;
+        RECT  319.64 0 321.24 0.04 ;
+        RECT  319.64 0 321.24 139.59 ;
+        RECT  314.24 139.55 315.84 139.59 ;
+        RECT  314.24 0 315.84 0.04 ;
+        RECT  314.24 0 315.84 139.59 ;
         RECT  308.84 139.55 310.44 139.59 ;
         RECT  308.84 0 310.44 0.04 ;
         RECT  308.84 0 310.44 139.59 ;
+        RECT  303.44 139.55 305.04 139.59 ;
+        RECT  303.44 0 305.04 0.04 ;
+        RECT  303.44 0 305.04 139.59 ;
+        RECT  298.04 139.55 299.64 139.59 ;
+        RECT  298.04 0 299.64 0.04 ;
+        RECT  298.04 0 299.64 139.59 ;
+        RECT  292.64 139.55 294.24 139.59 ;
+        RECT  292.64 0 294.24 0.04 ;
+        RECT  292.64 0 294.24 139.59 ;
         RECT  287.24 139.55 288.84 139.59 ;
         RECT  287.24 0 288.84 0.04 ;
         RECT  287.24 0 288.84 139.59 ;
+        RECT  281.84 139.55 283.44 139.59 ;
+        RECT  281.84 0 283.44 0.04 ;
+        RECT  281.84 0 283.44 139.59 ;
+        RECT  276.44 139.55 278.04 139.59 ;
+        RECT  276.44 0 278.04 0.04 ;
+        RECT  276.44 0 278.04 139.59 ;
+        RECT  271.04 139.55 272.64 139.59 ;
+        RECT  271.04 0 272.64 0.04 ;
+        RECT  271.04 0 272.64 139.59 ;
         RECT  265.64 139.55 267.24 139.59 ;
         RECT  265.64 0 267.24 0.04 ;
         RECT  265.64 0 267.24 139.59 ;
+        RECT  260.24 139.55 261.84 139.59 ;
+        RECT  260.24 0 261.84 0.04 ;
+        RECT  260.24 0 261.84 139.59 ;
+        RECT  254.84 139.55 256.44 139.59 ;
+        RECT  254.84 0 256.44 0.04 ;
+        RECT  254.84 0 256.44 139.59 ;
+        RECT  249.44 139.55 251.04 139.59 ;
+        RECT  249.44 0 251.04 0.04 ;
+        RECT  249.44 0 251.04 139.59 ;
         RECT  244.04 139.55 245.64 139.59 ;
         RECT  244.04 0 245.64 0.04 ;
         RECT  244.04 0 245.64 139.59 ;
+        RECT  238.64 139.55 240.24 139.59 ;
+        RECT  238.64 0 240.24 0.04 ;
+        RECT  238.64 0 240.24 139.59 ;
+        RECT  233.24 139.55 234.84 139.59 ;
+        RECT  233.24 0 234.84 0.04 ;
+        RECT  233.24 0 234.84 139.59 ;
+        RECT  227.84 139.55 229.44 139.59 ;
+        RECT  227.84 0 229.44 0.04 ;
+        RECT  227.84 0 229.44 139.59 ;
         RECT  222.44 139.55 224.04 139.59 ;
         RECT  222.44 0 224.04 0.04 ;
         RECT  222.44 0 224.04 139.59 ;
+        RECT  217.04 139.55 218.64 139.59 ;
+        RECT  217.04 0 218.64 0.04 ;
+        RECT  217.04 0 218.64 139.59 ;
+        RECT  211.64 139.55 213.24 139.59 ;
+        RECT  211.64 0 213.24 0.04 ;
+        RECT  211.64 0 213.24 139.59 ;
+        RECT  206.24 139.55 207.84 139.59 ;
+        RECT  206.24 0 207.84 0.04 ;
+        RECT  206.24 0 207.84 139.59 ;
         RECT  200.84 139.55 202.44 139.59 ;
         RECT  200.84 0 202.44 0.04 ;
         RECT  200.84 0 202.44 139.59 ;
+        RECT  195.44 139.55 197.04 139.59 ;
+        RECT  195.44 0 197.04 0.04 ;
+        RECT  195.44 0 197.04 139.59 ;
+        RECT  190.04 139.55 191.64 139.59 ;
+        RECT  190.04 0 191.64 0.04 ;
+        RECT  190.04 0 191.64 139.59 ;
+        RECT  184.64 139.55 186.24 139.59 ;
+        RECT  184.64 0 186.24 0.04 ;
+        RECT  184.64 0 186.24 139.59 ;
         RECT  179.24 139.55 180.84 139.59 ;
         RECT  179.24 0 180.84 0.04 ;
         RECT  179.24 0 180.84 139.59 ;
+        RECT  173.84 139.55 175.44 139.59 ;
+        RECT  173.84 0 175.44 0.04 ;
+        RECT  173.84 0 175.44 139.59 ;
+        RECT  168.44 139.55 170.04 139.59 ;
+        RECT  168.44 0 170.04 0.04 ;
+        RECT  168.44 0 170.04 139.59 ;
+        RECT  163.04 139.55 164.64 139.59 ;
+        RECT  163.04 0 164.64 0.04 ;
+        RECT  163.04 0 164.64 139.59 ;
         RECT  157.64 139.55 159.24 139.59 ;
         RECT  157.64 0 159.24 0.04 ;
         RECT  157.64 0 159.24 139.59 ;
+        RECT  152.24 139.55 153.84 139.59 ;
+        RECT  152.24 0 153.84 0.04 ;
+        RECT  152.24 0 153.84 139.59 ;
+        RECT  146.84 139.55 148.44 139.59 ;
+        RECT  146.84 0 148.44 0.04 ;
+        RECT  146.84 0 148.44 139.59 ;
+        RECT  141.44 139.55 143.04 139.59 ;
+        RECT  141.44 0 143.04 0.04 ;
+        RECT  141.44 0 143.04 139.59 ;
         RECT  136.04 139.55 137.64 139.59 ;
         RECT  136.04 0 137.64 0.04 ;
         RECT  136.04 0 137.64 139.59 ;
+        RECT  130.64 139.55 132.24 139.59 ;
+        RECT  130.64 0 132.24 0.04 ;
+        RECT  130.64 0 132.24 139.59 ;
+        RECT  125.24 139.55 126.84 139.59 ;
+        RECT  125.24 0 126.84 0.04 ;
+        RECT  125.24 0 126.84 139.59 ;
+        RECT  119.84 139.55 121.44 139.59 ;
+        RECT  119.84 0 121.44 0.04 ;
+        RECT  119.84 0 121.44 139.59 ;
         RECT  114.44 139.55 116.04 139.59 ;
         RECT  114.44 0 116.04 0.04 ;
         RECT  114.44 0 116.04 139.59 ;
+        RECT  109.04 139.55 110.64 139.59 ;
+        RECT  109.04 0 110.64 0.04 ;
+        RECT  109.04 0 110.64 139.59 ;
+        RECT  103.64 139.55 105.24 139.59 ;
+        RECT  103.64 0 105.24 0.04 ;
+        RECT  103.64 0 105.24 139.59 ;
+        RECT  98.24 139.55 99.84 139.59 ;
+        RECT  98.24 0 99.84 0.04 ;
+        RECT  98.24 0 99.84 139.59 ;
         RECT  92.84 139.55 94.44 139.59 ;
         RECT  92.84 0 94.44 0.04 ;
         RECT  92.84 0 94.44 139.59 ;
+        RECT  87.44 139.55 89.04 139.59 ;
+        RECT  87.44 0 89.04 0.04 ;
+        RECT  87.44 0 89.04 139.59 ;
+        RECT  82.04 139.55 83.64 139.59 ;
+        RECT  82.04 0 83.64 0.04 ;
+        RECT  82.04 0 83.64 139.59 ;
+        RECT  76.64 139.55 78.24 139.59 ;
+        RECT  76.64 0 78.24 0.04 ;
+        RECT  76.64 0 78.24 139.59 ;
         RECT  71.24 139.55 72.84 139.59 ;
         RECT  71.24 0 72.84 0.04 ;
         RECT  71.24 0 72.84 139.59 ;
+        RECT  65.84 139.55 67.44 139.59 ;
+        RECT  65.84 0 67.44 0.04 ;
+        RECT  65.84 0 67.44 139.59 ;
+        RECT  60.44 139.55 62.04 139.59 ;
+        RECT  60.44 0 62.04 0.04 ;
+        RECT  60.44 0 62.04 139.59 ;
+        RECT  55.04 139.55 56.64 139.59 ;
+        RECT  55.04 0 56.64 0.04 ;
+        RECT  55.04 0 56.64 139.59 ;
         RECT  49.64 139.55 51.24 139.59 ;
         RECT  49.64 0 51.24 0.04 ;
         RECT  49.64 0 51.24 139.59 ;
+        RECT  44.24 139.55 45.84 139.59 ;
+        RECT  44.24 0 45.84 0.04 ;
+        RECT  44.24 0 45.84 139.59 ;
+        RECT  38.84 139.55 40.44 139.59 ;
+        RECT  38.84 0 40.44 0.04 ;
+        RECT  38.84 0 40.44 139.59 ;
+        RECT  33.44 139.55 35.04 139.59 ;
+        RECT  33.44 0 35.04 0.04 ;
+        RECT  33.44 0 35.04 139.59 ;
         RECT  28.04 139.55 29.64 139.59 ;
         RECT  28.04 0 29.64 0.04 ;
         RECT  28.04 0 29.64 139.59 ;
+        RECT  22.64 139.55 24.24 139.59 ;
+        RECT  22.64 0 24.24 0.04 ;
+        RECT  22.64 0 24.24 139.59 ;
+        RECT  17.24 139.55 18.84 139.59 ;
+        RECT  17.24 0 18.84 0.04 ;
+        RECT  17.24 0 18.84 139.59 ;
+        RECT  11.84 139.55 13.44 139.59 ;
+        RECT  11.84 0 13.44 0.04 ;
+        RECT  11.84 0 13.44 139.59 ;
         RECT  6.44 139.55 8.04 139.59 ;
         RECT  6.44 0 8.04 0.04 ;
         RECT  6.44 0 8.04 139.59 ;
@@ -1638,60 +1809,231 @@ MACRO slaney_bnr
     USE POWER ;
     PORT
       LAYER M9 ;
+        RECT  413.44 139.55 415.04 139.59 ;
+        RECT  413.44 0 415.04 0.04 ;
+        RECT  413.44 0 415.04 139.59 ;
+        RECT  408.04 139.55 409.64 139.59 ;
+        RECT  408.04 0 409.64 0.04 ;
+        RECT  408.04 0 409.64 139.59 ;
+        RECT  402.64 139.55 404.24 139.59 ;
+        RECT  402.64 0 404.24 0.04 ;
+        RECT  402.64 0 404.24 139.59 ;
         RECT  397.24 139.55 398.84 139.59 ;
         RECT  397.24 0 398.84 0.04 ;
         RECT  397.24 0 398.84 139.59 ;
+        RECT  391.84 139.55 393.44 139.59 ;
+        RECT  391.84 0 393.44 0.04 ;
+        RECT  391.84 0 393.44 139.59 ;
+        RECT  386.44 139.55 388.04 139.59 ;
+        RECT  386.44 0 388.04 0.04 ;
+        RECT  386.44 0 388.04 139.59 ;
+        RECT  381.04 139.55 382.64 139.59 ;
+        RECT  381.04 0 382.64 0.04 ;
+        RECT  381.04 0 382.64 139.59 ;
         RECT  375.64 139.55 377.24 139.59 ;
         RECT  375.64 0 377.24 0.04 ;
         RECT  375.64 0 377.24 139.59 ;
+        RECT  370.24 139.55 371.84 139.59 ;
+        RECT  370.24 0 371.84 0.04 ;
+        RECT  370.24 0 371.84 139.59 ;
+        RECT  364.84 139.55 366.44 139.59 ;
+        RECT  364.84 0 366.44 0.04 ;
+        RECT  364.84 0 366.44 139.59 ;
+        RECT  359.44 139.55 361.04 139.59 ;
+        RECT  359.44 0 361.04 0.04 ;
+        RECT  359.44 0 361.04 139.59 ;
         RECT  354.04 139.55 355.64 139.59 ;
         RECT  354.04 0 355.64 0.04 ;
         RECT  354.04 0 355.64 139.59 ;
+        RECT  348.64 139.55 350.24 139.59 ;
+        RECT  348.64 0 350.24 0.04 ;
+        RECT  348.64 0 350.24 139.59 ;
+        RECT  343.24 139.55 344.84 139.59 ;
+        RECT  343.24 0 344.84 0.04 ;
+        RECT  343.24 0 344.84 139.59 ;
+        RECT  337.84 139.55 339.44 139.59 ;
+        RECT  337.84 0 339.44 0.04 ;
+        RECT  337.84 0 339.44 139.59 ;
         RECT  332.44 139.55 334.04 139.59 ;
         RECT  332.44 0 334.04 0.04 ;
         RECT  332.44 0 334.04 139.59 ;
+        RECT  327.04 139.55 328.64 139.59 ;
+        RECT  327.04 0 328.64 0.04 ;
+        RECT  327.04 0 328.64 139.59 ;
+        RECT  321.64 139.55 323.24 139.59 ;
+        RECT  321.64 0 323.24 0.04 ;
+        RECT  321.64 0 323.24 139.59 ;
+        RECT  316.24 139.55 317.84 139.59 ;
+        RECT  316.24 0 317.84 0.04 ;
+        RECT  316.24 0 317.84 139.59 ;
         RECT  310.84 139.55 312.44 139.59 ;
         RECT  310.84 0 312.44 0.04 ;
         RECT  310.84 0 312.44 139.59 ;
+        RECT  305.44 139.55 307.04 139.59 ;
+        RECT  305.44 0 307.04 0.04 ;
+        RECT  305.44 0 307.04 139.59 ;
+        RECT  300.04 139.55 301.64 139.59 ;
+        RECT  300.04 0 301.64 0.04 ;
+        RECT  300.04 0 301.64 139.59 ;
+        RECT  294.64 139.55 296.24 139.59 ;
+        RECT  294.64 0 296.24 0.04 ;
+        RECT  294.64 0 296.24 139.59 ;
         RECT  289.24 139.55 290.84 139.59 ;
         RECT  289.24 0 290.84 0.04 ;
         RECT  289.24 0 290.84 139.59 ;
+        RECT  283.84 139.55 285.44 139.59 ;
+        RECT  283.84 0 285.44 0.04 ;
+        RECT  283.84 0 285.44 139.59 ;
+        RECT  278.44 139.55 280.04 139.59 ;
+        RECT  278.44 0 280.04 0.04 ;
+        RECT  278.44 0 280.04 139.59 ;
+        RECT  273.04 139.55 274.64 139.59 ;
+        RECT  273.04 0 274.64 0.04 ;
+        RECT  273.04 0 274.64 139.59 ;
         RECT  267.64 139.55 269.24 139.59 ;
         RECT  267.64 0 269.24 0.04 ;
         RECT  267.64 0 269.24 139.59 ;
+        RECT  262.24 139.55 263.84 139.59 ;
+        RECT  262.24 0 263.84 0.04 ;
+        RECT  262.24 0 263.84 139.59 ;
+        RECT  256.84 139.55 258.44 139.59 ;
+        RECT  256.84 0 258.44 0.04 ;
+        RECT  256.84 0 258.44 139.59 ;
+        RECT  251.44 139.55 253.04 139.59 ;
+        RECT  251.44 0 253.04 0.04 ;
+        RECT  251.44 0 253.04 139.59 ;
         RECT  246.04 139.55 247.64 139.59 ;
         RECT  246.04 0 247.64 0.04 ;
         RECT  246.04 0 247.64 139.59 ;
+        RECT  240.64 139.55 242.24 139.59 ;
+        RECT  240.64 0 242.24 0.04 ;
+        RECT  240.64 0 242.24 139.59 ;
+        RECT  235.24 139.55 236.84 139.59 ;
+        RECT  235.24 0 236.84 0.04 ;
+        RECT  235.24 0 236.84 139.59 ;
+        RECT  229.84 139.55 231.44 139.59 ;
+        RECT  229.84 0 231.44 0.04 ;
+        RECT  229.84 0 231.44 139.59 ;
         RECT  224.44 139.55 226.04 139.59 ;
         RECT  224.44 0 226.04 0.04 ;
         RECT  224.44 0 226.04 139.59 ;
+        RECT  219.04 139.55 220.64 139.59 ;
+        RECT  219.04 0 220.64 0.04 ;
+        RECT  219.04 0 220.64 139.59 ;
+        RECT  213.64 139.55 215.24 139.59 ;
+        RECT  213.64 0 215.24 0.04 ;
+        RECT  213.64 0 215.24 139.59 ;
+        RECT  208.24 139.55 209.84 139.59 ;
+        RECT  208.24 0 209.84 0.04 ;
+        RECT  208.24 0 209.84 139.59 ;
         RECT  202.84 139.55 204.44 139.59 ;
         RECT  202.84 0 204.44 0.04 ;
         RECT  202.84 0 204.44 139.59 ;
+        RECT  197.44 139.55 199.04 139.59 ;
+        RECT  197.44 0 199.04 0.04 ;
+        RECT  197.44 0 199.04 139.59 ;
+        RECT  192.04 139.55 193.64 139.59 ;
+        RECT  192.04 0 193.64 0.04 ;
+        RECT  192.04 0 193.64 139.59 ;
+        RECT  186.64 139.55 188.24 139.59 ;
+        RECT  186.64 0 188.24 0.04 ;
+        RECT  186.64 0 188.24 139.59 ;
         RECT  181.24 139.55 182.84 139.59 ;
         RECT  181.24 0 182.84 0.04 ;
         RECT  181.24 0 182.84 139.59 ;
+        RECT  175.84 139.55 177.44 139.59 ;
+        RECT  175.84 0 177.44 0.04 ;
+        RECT  175.84 0 177.44 139.59 ;
+        RECT  170.44 139.55 172.04 139.59 ;
+        RECT  170.44 0 172.04 0.04 ;
+        RECT  170.44 0 172.04 139.59 ;
+        RECT  165.04 139.55 166.64 139.59 ;
+        RECT  165.04 0 166.64 0.04 ;
+        RECT  165.04 0 166.64 139.59 ;
         RECT  159.64 139.55 161.24 139.59 ;
         RECT  159.64 0 161.24 0.04 ;
         RECT  159.64 0 161.24 139.59 ;
+        RECT  154.24 139.55 155.84 139.59 ;
+        RECT  154.24 0 155.84 0.04 ;
+        RECT  154.24 0 155.84 139.59 ;
+        RECT  148.84 139.55 150.44 139.59 ;
+        RECT  148.84 0 150.44 0.04 ;
+        RECT  148.84 0 150.44 139.59 ;
+        RECT  143.44 139.55 145.04 139.59 ;
+        RECT  143.44 0 145.04 0.04 ;
+        RECT  143.44 0 145.04 139.59 ;
         RECT  138.04 139.55 139.64 139.59 ;
         RECT  138.04 0 139.64 0.04 ;
         RECT  138.04 0 139.64 139.59 ;
+        RECT  132.64 139.55 134.24 139.59 ;
+        RECT  132.64 0 134.24 0.04 ;
+        RECT  132.64 0 134.24 139.59 ;
+        RECT  127.24 139.55 128.84 139.59 ;
+        RECT  127.24 0 128.84 0.04 ;
+        RECT  127.24 0 128.84 139.59 ;
+        RECT  121.84 139.55 123.44 139.59 ;
+        RECT  121.84 0 123.44 0.04 ;
+        RECT  121.84 0 123.44 139.59 ;
         RECT  116.44 139.55 118.04 139.59 ;
         RECT  116.44 0 118.04 0.04 ;
         RECT  116.44 0 118.04 139.59 ;
+        RECT  111.04 139.55 112.64 139.59 ;
+        RECT  111.04 0 112.64 0.04 ;
+        RECT  111.04 0 112.64 139.59 ;
+        RECT  105.64 139.55 107.24 139.59 ;
+        RECT  105.64 0 107.24 0.04 ;
+        RECT  105.64 0 107.24 139.59 ;
+        RECT  100.24 139.55 101.84 139.59 ;
+        RECT  100.24 0 101.84 0.04 ;
+        RECT  100.24 0 101.84 139.59 ;
         RECT  94.84 139.55 96.44 139.59 ;
         RECT  94.84 0 96.44 0.04 ;
         RECT  94.84 0 96.44 139.59 ;
+        RECT  89.44 139.55 91.04 139.59 ;
+        RECT  89.44 0 91.04 0.04 ;
+        RECT  89.44 0 91.04 139.59 ;
+        RECT  84.04 139.55 85.64 139.59 ;
+        RECT  84.04 0 85.64 0.04 ;
+        RECT  84.04 0 85.64 139.59 ;
+        RECT  78.64 139.55 80.24 139.59 ;
+        RECT  78.64 0 80.24 0.04 ;
+        RECT  78.64 0 80.24 139.59 ;
         RECT  73.24 139.55 74.84 139.59 ;
         RECT  73.24 0 74.84 0.04 ;
         RECT  73.24 0 74.84 139.59 ;
+        RECT  67.84 139.55 69.44 139.59 ;
+        RECT  67.84 0 69.44 0.04 ;
+        RECT  67.84 0 69.44 139.59 ;
+        RECT  62.44 139.55 64.04 139.59 ;
+        RECT  62.44 0 64.04 0.04 ;
+        RECT  62.44 0 64.04 139.59 ;
+        RECT  57.04 139.55 58.64 139.59 ;
+        RECT  57.04 0 58.64 0.04 ;
+        RECT  57.04 0 58.64 139.59 ;
         RECT  51.64 139.55 53.24 139.59 ;
         RECT  51.64 0 53.24 0.04 ;
         RECT  51.64 0 53.24 139.59 ;
+        RECT  46.24 139.55 47.84 139.59 ;
+        RECT  46.24 0 47.84 0.04 ;
+        RECT  46.24 0 47.84 139.59 ;
+        RECT  40.84 139.55 42.44 139.59 ;
+        RECT  40.84 0 42.44 0.04 ;
+        RECT  40.84 0 42.44 139.59 ;
+        RECT  35.44 139.55 37.04 139.59 ;
+        RECT  35.44 0 37.04 0.04 ;
+        RECT  35.44 0 37.04 139.59 ;
         RECT  30.04 139.55 31.64 139.59 ;
         RECT  30.04 0 31.64 0.04 ;
         RECT  30.04 0 31.64 139.59 ;
+        RECT  24.64 139.55 26.24 139.59 ;
+        RECT  24.64 0 26.24 0.04 ;
+        RECT  24.64 0 26.24 139.59 ;
+        RECT  19.24 139.55 20.84 139.59 ;
+        RECT  19.24 0 20.84 0.04 ;
+        RECT  19.24 0 20.84 139.59 ;
+        RECT  13.84 139.55 15.44 139.59 ;
+        RECT  13.84 0 15.44 0.04 ;
+        RECT  13.84 0 15.44 139.59 ;
         RECT  8.44 139.55 10.04 139.59 ;
         RECT  8.44 0 10.04 0.04 ;
         RECT  8.44 0 10.04 139.59 ;
