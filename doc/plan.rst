@@ -602,7 +602,10 @@ against its extracted wires, the view that sign-off takes, in two steps that cha
    misses, worse than before is undone. Slowing every launching flip-flop without that guard turned 12 endpoints
    under 5 ps into 83 misses on run r05's database.
 
-The stage reports the slack before and after and lists each endpoint that still misses hold, and writes
-``5_route.odb``, which the finishing step reads. It inserts no cell. A delay cell needs its nets routed again, and on
+The stage reports the slack before and after and lists each endpoint that still misses hold. Extraction rewrites
+the wires in memory, so the analysis writes only its list of swaps, and a second session (``flow/eco_apply.tcl``)
+applies them to the router's database and writes ``5_route.odb``, which the finishing step reads. A database written
+after extraction had lost the router's patches: in run r06 it gave the sign-off 43,264 routing markers, where the
+router's own output was clean. It inserts no cell. A delay cell needs its nets routed again, and on
 run r05's database a detailed route of a dozen changed nets rerouted the whole die (1,044,982 violations at 30% of
 its first pass, 37 GB at four threads), so that step was taken out.

@@ -29,6 +29,13 @@ proc report_slack {label} {
 }
 report_slack before
 
+# Swap a cell's master and note it for the routed database
+set ::swaps [dict create]
+proc swap {inst master} {
+  $inst swapMaster $master
+  dict set ::swaps [$inst getName] [$master getName]
+}
+
 # Find the failing endpoints of one side
 proc failing {side margin} {
   find_timing_paths -path_delay $side -slack_max $margin -group_path_count 100000 -endpoint_path_count 1
@@ -106,7 +113,7 @@ for {set round 0} {$round < 4} {incr round} {
     }
   }
   foreach inst [dict values $cells] {
-    $inst swapMaster [faster_master [$inst getMaster]]
+    swap $inst [faster_master [$inst getMaster]]
   }
   puts "ECO: setup round [expr {$round + 1}], [llength $ends] endpoints under $setup_margin ps, [dict size $cells] cells to SLVT"
   incr swapped [dict size $cells]
@@ -200,7 +207,7 @@ for {set round 0} {$round < 2} {incr round} {
   set setup_before [sta::worst_slack_cmd max]
   foreach entry $cells {
     lassign $entry inst master
-    $inst swapMaster [slower_master $master]
+    swap $inst [slower_master $master]
   }
   set hold_after [sta::worst_slack_cmd min]
   set misses_after [llength [failing min 0]]
@@ -209,7 +216,7 @@ for {set round 0} {$round < 2} {incr round} {
       $setup_after < min($setup_before, 0.0)} {
     foreach entry $cells {
       lassign $entry inst master
-      $inst swapMaster $master
+      swap $inst $master
     }
     puts [format "ECO: hold round %d undone: hold %.2f to %.2f ps, misses %d to %d, setup %.2f to %.2f ps" \
       [expr {$round + 1}] [expr {1e12 * $hold_before}] [expr {1e12 * $hold_after}] $misses_before $misses_after \
@@ -234,5 +241,14 @@ foreach end [lrange $ends 0 19] {
 }
 report_slack after
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# Write the swaps, not this database. Extraction rewrites the wires in memory, and a database written after it lost
+# the router's patches: 45,572 markers in a 30 um window of run r06, where the router's own output had 51.
+set file [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+dict for {name master} $::swaps {
+  puts $file [list $name $master]
+}
+close $file
+puts "ECO: [dict size $::swaps] swaps written"
+
+# Apply them to the routed database in a session of its own
+exec >@stdout 2>@stderr openroad -no_init -no_splash -exit $::env(PROJECT_DIR)/flow/eco_apply.tcl
