@@ -65,6 +65,7 @@ handoff-views:
 	SCAN_DATABASE=$(FLOW_RESULTS)/6_final.odb SCAN_DESCRIPTION=$(HANDOFF_DIR)/scan_chains.txt \
 		openroad -no_init -no_splash -exit flow/scan_chains.tcl
 
-# Rebuild to GDS, then run the sign-off command and the project's own checks
+# Rebuild to GDS, then run the sign-off command and the project's own checks. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 signoff: handoff
-	FLOW_RESULTS=$(FLOW_RESULTS) JOBS=$(JOBS) scripts/signoff.sh
+	FLOW_RESULTS=$(FLOW_RESULTS) JOBS=$(JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh

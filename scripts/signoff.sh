@@ -35,7 +35,7 @@ check reset-x tests/xcheck/run.sh "$results/1_2_yosys.v" build/signoff-own/xchec
 check clock-report make --no-print-directory clock-report
 
 # The sign-off command, every check
-check command signoff run signoff/slaney_bnr.toml -j "$jobs"
+check command signoff run signoff/slaney_bnr.toml -j "$jobs" ${SIGNOFF_ARGS:-}
 
 echo "signoff: failed: ${failures[*]-none}"
 echo "signoff: $passed passed, $failed failed"

@@ -214,3 +214,10 @@ reason = "the APB address is a byte address of 32-bit registers, so its two low 
 what = "unread_input"
 names = ["apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
 reason = "no writable register field lies above bit 24, where PIC_SIZE.height_mb ends"
+
+[[crossing]]
+scheme = "static"
+from = ["u_apb_regs.apb_rdata"]
+to = ["scan_out"]
+modes = ["func", "bist"]
+reason = "chains 7 and 8 end on pclk registers, and scan_out is read only in shift, where every register runs on clk; in func and bist nothing samples it"
