@@ -49,8 +49,7 @@ gplace: floorplan
 		$(FLOW_ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place: gplace
-	@$(FLOW_STAGE) place gplace $(FLOW_RESULTS)/3_place.odb Placement $(FLOW_PROJECT)/flow/supply.tcl $(FLOW_PROJECT)/flow/ir_drop.tcl \
-		$(FLOW_PROJECT)/signoff/slaney_bnr.toml -- \
+	@$(FLOW_STAGE) place gplace $(FLOW_RESULTS)/3_place.odb Placement $(FLOW_PROJECT)/flow/supply.tcl $(FLOW_PROJECT)/flow/ir_drop.tcl -- \
 		$(FLOW_ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 cts: place
