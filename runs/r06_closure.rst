@@ -153,11 +153,26 @@ again on r06's build from that commit with ``--record`` (below).
      - 323, 96, 5,128 cycles
      - 324, 96, 5,128 cycles
 
-The routing and DRC markers are the new fault of this run. The router ended with 0 violations, but the sign-off's
-check of the final layout finds markers of minimum area, corner spacing and via enclosure spread over the whole die.
-r05, routed by the same router settings, was clean. What changed between the two runs in the layers that carry
-them (M2, M3 and V1) has not been found: the power grid changed only from M5 up, and the ECO swapped 86 cells
-between flavours of one footprint. A check of the router's output, the ECO's output and the final database in one
-window was started to find the stage at which the markers appear.
+The routing and DRC markers were the new fault of this pass. The router had ended with 0 violations, and
+``drt::check_drc`` on one 30 um window (x 100 to 130 um, y 40 to 70 um) showed where they came from::
+
+    MARKERS 5_2_route 51
+    MARKERS 5_3_fillcell 51
+    MARKERS 5_4_eco 45572
+    MARKERS 6_final 45572
+
+The ECO stage had written its database after parasitic extraction, which rewrites the wires in memory and lost the
+router's patches. Commit f94758e writes the ECO's swaps instead and applies them to the router's database in a
+session of its own (``flow/eco_apply.tcl``): applied so to the same 86 swaps, the window counts 51.
+
+``structure`` and ``crossings`` had failed because the configuration's ``[[crossing]]`` and unread-input
+``[[allow]]`` entries, with which r05 was signed off, had never been committed. They are restored (f0a5cbc), with one
+entry more for ``scan_out``, which chains 7 and 8 now reach from ``pclk`` registers (a907bfb).
+
+A second pass of the tail then ran from commit 99f9220. The restored configuration had changed a file that the
+placement stage hashed, which invalidated the stamps of placement and every later stage, so the tail was run by its
+stage commands on the same databases: the ECO from ``5_3_fillcell.odb``, finishing, the views, the project's own
+checks and the sign-off command with ``--record``. Commit 99f9220 takes the configuration out of the placement
+stage's inputs, since the IR estimate there changes nothing in the database.
 
 Not checked in this run: the abstract comparison of the hand-off models (``runs/abstract_r05.rst`` is from r05).
