@@ -75,7 +75,7 @@ without fill, tap or decap. A record of each run that decided something sits bes
      - 0
      - ``r05_scan_enable.rst``
    * - r06
-     - 01f8a76 (clock tree on from bd05417, ECO on from 5ba1d07)
+     - 01f8a76 (clock tree on from bd05417, ECO and sign-off on from 99f9220)
      - GDS and full sign-off
      - 84,236 with taps
      - 12,826
@@ -83,5 +83,5 @@ without fill, tap or decap. A record of each run that decided something sits bes
      - 0 (sign-off)
      - +5.5 (FF), -23.6 (shift)
      - 0
-     - 43,264 (sign-off's router check), 36,648 (DRC)
+     - 0 (second pass; the first pass's ECO fault gave 43,264 router and 36,648 DRC markers)
      - ``r06_closure.rst``
