@@ -61,18 +61,20 @@ proc data_cells {end} {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {$inst eq "NULL"} continue
     set master [$inst getMaster]
-    if {[$master isSequential] || [$master isBlock]} continue
-    set clock_net 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        set clock_net 1
-      }
-    }
-    if {!$clock_net} {
-      lappend cells [list $inst $pin]
-    }
+    if {[$master isSequential] || [$master isBlock] || [drives_clock $inst]} continue
+    lappend cells [list $inst $pin]
   }
   return $cells
+}
+
+# Tell whether a cell drives a clock net
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Give the clock pin of the register that launches a path, or nothing for a path from a port
@@ -189,13 +191,7 @@ for {set round 0} {$round < 2} {incr round} {
   set cells {}
   dict for {name entry} $candidates {
     lassign $entry inst pin
-    set clock_net 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        set clock_net 1
-      }
-    }
-    if {!$clock_net && [setup_slack_through $pin] > 30.0} {
+    if {![drives_clock $inst] && [setup_slack_through $pin] > 30.0} {
       lappend cells [list $inst [$inst getMaster]]
     }
   }
