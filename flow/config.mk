@@ -42,6 +42,10 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export PLACE_DENSITY = 0.62
+# Repair slew and load 15% inside the limits, since routed nets came out longer than the estimates: run r06 left 33
+# pins up to 0.347 ns at SS against 0.32, on nets whose repair had met the limit at global route
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/supply.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/supply.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/ir_drop.tcl

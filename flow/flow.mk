@@ -30,7 +30,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 	WORK_HOME=$(FLOW_WORK) VERILOG_FILES="$(FLOW_RTL)"
 FLOW_STAGE = $(FLOW_PROJECT)/flow/stage.sh $(FLOW_STAMPS) $(FLOW_CONFIG)
 
-.PHONY: synth floorplan gplace place cts route eco final flow-ci floorplan-check clock-report
+.PHONY: synth floorplan gplace place cts shift-hold route eco final flow-ci floorplan-check clock-report
 
 # Run a stage when its stamp, the hash of its inputs, differs
 synth:
@@ -57,8 +57,15 @@ cts: place
 		$(FLOW_PROJECT)/flow/macro_clock.tcl $(FLOW_PROJECT)/flow/cts.tcl -- \
 		$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-cts
 
-route: cts
-	@$(FLOW_STAGE) route cts $(FLOW_RESULTS)/5_route.odb Routing -- \
+# Repair the hold of the pclk registers' paths in shift mode, which the functional constraints cannot show
+shift-hold: cts
+	@$(FLOW_STAGE) shift-hold cts $(FLOW_RESULTS)/4_2_shift_hold.odb "Clock tree" \
+		$(FLOW_PROJECT)/flow/shift_hold.tcl $(FLOW_PROJECT)/constraints/shift.sdc -- \
+		$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=$(FLOW_PROJECT)/flow/shift_hold.tcl \
+		RUN_LOG_NAME_STEM=4_2_shift_hold run
+
+route: shift-hold
+	@$(FLOW_STAGE) route shift-hold $(FLOW_RESULTS)/5_route.odb Routing -- \
 		$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-route
 
 # Repair the last timing misses on the routed wires by swaps that keep the wires

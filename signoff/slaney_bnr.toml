@@ -172,6 +172,15 @@ sources.VSS = [
 ]
 
 # Clock-domain crossings
+# Chain ends, ahead of the entries for the same registers' functional crossings, since the first entry that
+# matches takes a crossing
+[[crossing]]
+scheme = "static"
+from = ["u_apb_regs.*"]
+to = ["scan_out"]
+modes = ["func", "bist"]
+reason = "the chains that hold pclk registers end on them, and scan_out is read only in shift, where every register runs on clk; in func and bist nothing samples it"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.req", "u_core_regs.ack"]
@@ -215,9 +224,3 @@ what = "unread_input"
 names = ["apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
 reason = "no writable register field lies above bit 24, where PIC_SIZE.height_mb ends"
 
-[[crossing]]
-scheme = "static"
-from = ["u_apb_regs.apb_rdata"]
-to = ["scan_out"]
-modes = ["func", "bist"]
-reason = "chains 7 and 8 end on pclk registers, and scan_out is read only in shift, where every register runs on clk; in func and bist nothing samples it"
