@@ -209,6 +209,10 @@ data returns two cycles after a request reaches the wrapper. The project's behav
 the old word on a read of the address that the other port writes in the same cycle, leave the read data unchanged on a
 write cycle of a one-port macro, and take a plusarg that plants a stuck bit.
 
+The column transform reads each word of a DCT bank at most once after the row transform writes it, and March C- reads
+each word once after each of its writes, so no word of a DCT bank is read twice with no write in between. The read port
+of a DCT bank is otherwise idle, and the model of fakeregfile_64x64 reports an error on such a second read.
+
 Memory test
 ~~~~~~~~~~~
 

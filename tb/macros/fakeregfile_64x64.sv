@@ -34,6 +34,28 @@ module fakeregfile_64x64 (
   int              entry_start;
   int              first_colon;
   int              second_colon;
+  string           instance_path;
+  logic            read_once;
+  int              write_count [0:WORDS-1];
+  int              read_mark [0:WORDS-1];
+
+  // Hold a DCT bank to one read of each word after each write
+  initial begin
+    instance_path = $sformatf("%m");
+    read_once = 1'b0;
+    for (int i = 0; i + 10 <= instance_path.len(); i++) begin
+      if (instance_path.substr(i, i + 9) == "u_dct_bank") begin
+        read_once = 1'b1;
+      end
+    end
+    for (int i = 0; i < WORDS; i++) begin
+      write_count[i] = 0;
+      read_mark[i] = 0;
+    end
+    if (read_once) begin
+      $display("%s: each word read at most once after each write", instance_path);
+    end
+  end
 
   // Plant a stuck read bit for each entry of +stuck=<instance>:<bit>:<value>[,<instance>:<bit>:<value>...] that
   // names this macro
@@ -107,6 +129,7 @@ module fakeregfile_64x64 (
       end
     end else if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      write_count[waddr_in] <= write_count[waddr_in] + 1;
     end
   end
 
@@ -115,6 +138,12 @@ module fakeregfile_64x64 (
     if ($isunknown(ren_in) || (ren_in && $isunknown(raddr_in))) begin
       rdata_out <= 'x;
     end else if (ren_in) begin
+      // Judge no word before its first write, because the wrapper's flip-flops send random requests until the
+      // core reset has acted. A read on the edge of a write to its word takes the word before that write.
+      if (read_once && write_count[raddr_in] != 0 && read_mark[raddr_in] == write_count[raddr_in]) begin
+        $error("word %0d read again with no write since its last read", raddr_in);
+      end
+      read_mark[raddr_in] <= write_count[raddr_in];
       word = mem[raddr_in];
       word = (word & ~stuck_mask) | (stuck_ones & stuck_mask);
       rdata_out <= word;
