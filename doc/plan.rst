@@ -193,7 +193,7 @@ Memories
    * - ``u_dct_bank0`` to ``u_dct_bank3``
      - fakeregfile_64x64, two ports
      - Row-transform results, four 16-bit values a word, two MB buffers
-     - 16 writes, 16 reads
+     - 64 writes of one value (16 words), 16 reads of a whole word
    * - ``u_hist_bank0`` to ``u_hist_bank3``
      - fakeregfile_64x64, two ports
      - One band each, eight 8-bit counts a word, eight MB slots
