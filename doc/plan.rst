@@ -591,11 +591,21 @@ capture paths from ``clk`` registers into ``pclk`` registers see the skew too, s
 multiplexer's ``clk`` input off the delay buffers that the tree builder gave it and hangs it on the level of the
 ``clk`` tree at which the ``pclk`` registers, in ``shift``, arrive with the ``clk`` registers at the fast corner.
 
+That balance was struck at the placement estimate, and it did not hold on the routed wires. In run r06 the ``pclk``
+registers arrived 57 ps after the mean of the ``clk`` registers in ``shift`` at TT, and hold missed by 23.6 ps on the
+APB inputs into them. The flow cannot see such paths, because its constraints clock the ``pclk`` registers from
+``pclk`` alone, and a port's input delay with a reference pin cannot be replaced in the same session. After the tree,
+``make shift-hold`` (``flow/shift_hold.tcl``) therefore loads the ``shift`` constraints in a session of its own and
+repairs hold on every path into, out of or between the ``pclk`` registers, with the flow's margin of 15 ps. Paths
+between ``clk`` registers are left to the functional repair, which times them with the same clock. In run r07 the
+stage found 55 endpoints under the margin, the worst at -71.8 ps, and inserted 90 hold buffers. It writes the
+database back in place of the tree's, where global routing reads it.
+
 Timing ECO
 ~~~~~~~~~~
 
 The flow repairs timing against estimated wires. ``make eco`` (``flow/eco.tcl``) then repairs the routed database
-against its extracted wires, the view that sign-off takes, in two steps that change no wire.
+against its extracted wires, the view that sign-off takes, in three steps that change no wire.
 
 #. The cells of every path with less than 5 ps of setup slack go to SLVT, a round at a time, up to four rounds. The
    flavours share footprint and pins, so no wire changes.
@@ -605,6 +615,10 @@ against its extracted wires, the view that sign-off takes, in two steps that cha
    have no gate between two flip-flops. A round that leaves the worst setup or hold slack, or the count of hold
    misses, worse than before is undone. Slowing every launching flip-flop without that guard turned 12 endpoints
    under 5 ps into 83 misses on run r05's database.
+#. The driver of every net over 304 ps of slew (5% inside the kit's 320 ps) goes to SLVT, up to two rounds, and a
+   round that leaves hold or setup worse and under its margin is undone. On run r06's routed database the first
+   round took 8 drivers to SLVT and brought the pins over 304 ps from 62 to 27. All 27 are on one net, a BUFx6f with
+   88 loads, whose driver went to SLVT in that round and can go no further.
 
 The stage reports the slack before and after and lists each endpoint that still misses hold. Extraction rewrites
 the wires in memory, so the analysis writes only its list of swaps, and a second session (``flow/eco_apply.tcl``)
