@@ -605,7 +605,7 @@ Timing ECO
 ~~~~~~~~~~
 
 The flow repairs timing against estimated wires. ``make eco`` (``flow/eco.tcl``) then repairs the routed database
-against its extracted wires, the view that sign-off takes, in three steps that change no wire.
+against its extracted wires, the view that sign-off takes, in two steps that change no wire.
 
 #. The cells of every path with less than 5 ps of setup slack go to SLVT, a round at a time, up to four rounds. The
    flavours share footprint and pins, so no wire changes.
@@ -615,10 +615,6 @@ against its extracted wires, the view that sign-off takes, in three steps that c
    have no gate between two flip-flops. A round that leaves the worst setup or hold slack, or the count of hold
    misses, worse than before is undone. Slowing every launching flip-flop without that guard turned 12 endpoints
    under 5 ps into 83 misses on run r05's database.
-#. The driver of every net over 304 ps of slew (5% inside the kit's 320 ps) goes to SLVT, up to two rounds, and a
-   round that leaves hold or setup worse and under its margin is undone. On run r06's routed database the first
-   round took 8 drivers to SLVT and brought the pins over 304 ps from 62 to 27. All 27 are on one net, a BUFx6f with
-   88 loads, whose driver went to SLVT in that round and can go no further.
 
 The stage reports the slack before and after and lists each endpoint that still misses hold. Extraction rewrites
 the wires in memory, so the analysis writes only its list of swaps, and a second session (``flow/eco_apply.tcl``)
