@@ -83,7 +83,7 @@ against that run, and the BIST run and the scan shift pass on its final netlist.
 | `make bench` | `signoff run signoff/slaney_bnr.toml --only lock,design,bench` |
 | `make unit` | Unit tests of the DCT, histogram, estimator, pixel path, registers and BIST (Verilator and Icarus) |
 | `make cases` | Regenerates the bench vectors in `tests/cases/` from the reference model |
-| `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `eco`, `final` | The flow stages. Each stage reruns when the content of its inputs changes. `eco` repairs the routed database against its extracted wires. |
+| `make synth`, `floorplan`, `gplace`, `place`, `cts`, `shift-hold`, `route`, `eco`, `final` | The flow stages. Each stage reruns when the content of its inputs changes. `shift-hold` repairs the hold of the `pclk` registers' paths under the `shift` constraints, and `eco` repairs the routed database against its extracted wires. |
 | `make handoff`, `make handoff-views` | The views for chip integration (see Hand-off) |
 | `make signoff` | Rebuilds to GDS and the views, then runs the project's own checks and `signoff run` in full |
 
