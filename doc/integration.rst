@@ -7,9 +7,10 @@ and is configured over APB. These notes give what you need to place, connect, ti
 at the ports and registers is in the Slaney-BNR interface document, and the test procedures are in the Slaney-BNR test
 guide.
 
-The figures below come from run r05, the latest routed run, which is not signed off (see Open items). Every macro
-has a typical-only timing and power view, so timing, power and IR figures are estimates. The released views will come
-from a later run and replace these figures.
+The figures below come from run r07, which built the block with ``make signoff`` from a clean checkout of commit
+13dca72. The block is not signed off: the sign-off command failed on slew and on the committed views, and passed
+every other check (see Open items). Every macro has a typical-only timing and power view, so timing, power and IR
+figures are estimates.
 
 Views
 -----
@@ -40,7 +41,7 @@ FLOW_RESULTS=FOLDER`` builds them from the flow results in FOLDER without runnin
    * - ``scan_chains.txt``
      - Scan chain description (see the test guide)
 
-The LEF and the four Liberty files are also committed in ``views/``, for now those of run r05.
+The LEF and the four Liberty files of run r07 are also committed in ``views/``.
 
 Each timing model is written in an OpenROAD session of its own corner and mode, from the mode's constraints without
 input drivers and output loads. With both corners loaded the fast model would take the slow clock-to-output, every
@@ -48,7 +49,7 @@ arc would count the driver of the clock port, and each output arc would count it
 OCV derate. They include the block's clock tree, which each model also gives as the clock tree paths of its clock
 pins:
 
-.. list-table:: Clock tree paths of the models, run r05 (ps, rising edge)
+.. list-table:: Clock tree paths of the models, run r07 (ps, rising edge)
    :header-rows: 1
 
    * - Model
@@ -57,36 +58,38 @@ pins:
      - ``pclk`` earliest
      - ``pclk`` latest
    * - ``func``, SS
-     - 237
-     - 481
-     - 128
-     - 148
+     - 227
+     - 466
+     - 93
+     - 105
    * - ``func``, FF
-     - 150
-     - 315
-     - 82
-     - 95
+     - 142
+     - 313
+     - 53
+     - 61
    * - ``shift``, SS
-     - 237
-     - 869
+     - 227
+     - 466
      -
      -
    * - ``shift``, FF
-     - 150
-     - 541
+     - 142
+     - 313
      -
      -
 
 Time the top with propagated clocks. On an ideal clock OpenSTA takes these tree delays back out of the model's arcs.
-The late ``clk`` path of ``shift`` is long because the APB registers then take ``clk`` through the test clock
-multiplexer and the APB side's tree.
+In ``shift`` the APB registers take ``clk`` through the test clock multiplexer, whose ``clk`` input hangs on the tree
+level that balances them with the other registers, so the ``shift`` models give the same ``clk`` paths as ``func``.
 
-The run record "Abstract against block timing at the ports, run r05" compares the models with the block's own
-timing at every port. Setup and hold at the inputs agree exactly, and the late clock-to-output within 14 ps. Each
-output has one clock-to-output arc, though, taken from its latest path, so the models show the earliest change of an
-output too late: by 143 ps on ``s_axis_tready``, 99 ps on ``m_axis_tvalid`` and up to 27 ps on the others at SS. Time
-the hold of the registers that capture the block's outputs flat, from the netlist and the SPEF, or allow that much.
-The models also carry no OCV of the block's own clock tree, so sign off the top flat.
+The run record "Abstract against block timing at the ports, run r07" (``runs/abstract_r07.rst``) compares the models
+with the block's own timing at every port. Setup and hold at the inputs agree exactly. The late clock-to-output
+agrees within 2.2 ps on the pixel outputs and within 10.5 ps on the others (``bist_done`` at FF), where the model
+leaves out the delay of the wire to the pin. Each output has one clock-to-output arc, though, taken from its latest
+path, so the models show the earliest change of an output too late: by 55 ps on ``s_axis_tready``, 50 ps on
+``m_axis_tvalid`` and up to 30 ps on the others at SS. Time the hold of the registers that capture the block's
+outputs flat, from the netlist and the SPEF, or allow that much. The models also carry no OCV of the block's own
+clock tree, so sign off the top flat.
 
 Placement and pins
 ------------------
@@ -99,7 +102,7 @@ M5, those on the west edge on M4.
 
 .. Pin tables begin
 
-Written by ``scripts/lef_pins.py`` from ``slaney_bnr.lef`` of run r06. The block is 418.77 x 139.59 um. Coordinates
+Written by ``scripts/lef_pins.py`` from ``slaney_bnr.lef`` of run r07. The block is 418.77 x 139.59 um. Coordinates
 are pin centres in um from its lower left corner, and each edge lists its pins west to east or north to south.
 
 .. csv-table:: North edge, 38 pins
@@ -336,17 +339,19 @@ are pin centres in um from its lower left corner, and each edge lists its pins w
 Keep-outs
 ~~~~~~~~~
 
-The LEF obstructs M1 to M9 from x = 0 to 415.53 um over the whole height, so route no top-level wire across the
-block. The last 3.24 um at the east edge is the core margin and holds no shape of the block. Signals inside the block
-use M1 to M7, and M8 and M9 carry its power grid. Inside the block every macro has a 1 um halo, and soft placement
-blockages close the mouths of the three line-buffer channels, so none of these constrain the top.
+The LEF of run r07 obstructs M1 to M9 from x = 0 to 415.53 um over the whole height, so route no top-level wire
+across the block. The last 3.24 um at the east edge is the core margin and holds no shape of the block. Signals
+inside the block use M1 to M7, and M8 and M9 carry its power grid. Inside the block every macro has a 1 um halo, and
+soft placement blockages close the mouths of the three line-buffer channels (floorplan check of run r07), so none of
+these constrain the top.
 
 Port budgets
 ------------
 
 The block was signed off with these external delays. Each counts from the mean clock arrival over the block's
-registers, not from the clock pin. In run r05, with a BUFx2_ASAP7_75t_R driving each clock pin, that mean was 472 ps
-after the edge at ``clk`` and 205 ps after the edge at ``pclk`` at SS, and 276 and 109 ps at FF. Balance the clocks
+registers, not from the clock pin. In run r07, with a BUFx2_ASAP7_75t_R driving each clock pin, that mean was 450 ps
+after the edge at ``clk`` and 127 ps after the edge at ``pclk`` at SS, and 261 and 68 ps at FF. The block's 116
+``clk`` port registers lie within 42.9 ps of the mean at SS, against the sign-off's limit of 50 ps. Balance the clocks
 of the registers that face the block to those arrivals. The delays of the pixel and APB ports are the
 specification's, and those of the BIST and scan ports are the block's own.
 
@@ -483,40 +488,47 @@ The test guide gives the BIST sequence, the chain description and the shift proc
 Power
 -----
 
-The block's supply pins are its M9 straps, 1.6 um wide, VDD and VSS side by side and each net at a pitch of 21.6 um
-across the whole block (the pin tables above list them). Inside the block, M1 and M2 rails run along the rows, with
-straps on M5 (0.12 um at 5.4 um, joined to the macros' M4 supply pins), M6 (0.288 um at 5.4 um), M7 (0.544 um at
-10.8 um) and M8 and M9 (1.6 um at 21.6 um). Connect the M9 straps to the SoC's bumps from above.
+The block's supply pins are its M9 straps, 1.6 um wide, VDD and VSS side by side and each net at a pitch of 5.4 um
+across the whole block (76 straps a net in the LEF of run r07, listed in the pin tables above). Inside the block, M1
+and M2 rails run along the rows, with straps on M5 (0.12 um at 5.4 um), M6 (0.288 um at 5.4 um), M7 (0.544 um at
+10.8 um), M8 (1.6 um at 5.576 um) and M9. The register files and delay buffers have M5 to M7 straps of their own, and
+the line buffers M5 straps, joined to the macros' M4 supply pins. Connect the M9 straps to the SoC's bumps from
+above.
 
-The IR analysis of the block used these macro powers at full load, from the specification:
+The sign-off power analysis adds the specification's full-load power of each macro to the power that its
+typical-only Liberty view gives at the workload, and the IR analysis uses the sum. In run r07 that gave:
 
-.. list-table::
+.. list-table:: Macro power, run r07 (estimate)
    :header-rows: 1
 
    * - Macro
      - Instances
-     - Power each
+     - Liberty power at the workload, each
+     - Full-load power added, each
      - Total
    * - fakeram7_256x256
      - 6
+     - 2.82 mW
      - 5.0 mW
-     - 30.0 mW
+     - 46.9 mW
    * - fakeram7_128x64
      - 2
+     - 2.83 and 2.84 mW
      - 1.5 mW
-     - 3.0 mW
+     - 8.7 mW
    * - fakeregfile_64x64
      - 8
+     - 5.51 mW
      - 1.0 mW
-     - 8.0 mW
+     - 52.1 mW
 
 These are estimates, since the kit gives the macros only typical views without real power data.
 
-The sign-off power analysis of run r05 measured 138.1 mW on the workload run of the bench (mode ``func``, typical
-corner, activity of the final netlist, extracted parasitics). This is an estimate, because its macro share is the
-macros' typical-only Liberty power:
+The sign-off power analysis of run r07 measured 138.1 mW on the workload run of the bench (mode ``func``, typical
+corner, 25.1 us of activity simulated on the final netlist without cell delays, extracted parasitics). This is an
+estimate, because its macro share is the sum above, and glitch power is left out:
 
-.. list-table:: Power at the workload, run r05 (estimate)
+.. list-table:: Power at the workload, run r07 (estimate)
    :header-rows: 1
 
    * - Part
@@ -526,14 +538,15 @@ macros' typical-only Liberty power:
    * - Clock tree
      - 11.3 mW
    * - Flip-flops
-     - 12.6 mW
+     - 13.1 mW
    * - Other logic
-     - 6.5 mW
+     - 5.9 mW
    * - Total (of which leakage 2.1 mW)
      - 138.1 mW
 
-The block's own static IR drop in run r05 was 5.13% on VDD and 3.97% on VSS, with feed points on the M9 straps
-under VDD and VSS bumps 43.2 um apart. That is over the specification's 3%, which the block and the SoC grid share.
+The block's own static IR drop in run r07 was 1.56% (10.9 mV) on VDD and 1.71% (12.0 mV) on VSS, both at the
+clock buffer of ``u_dct_bank2`` near x = 129.8 um, y = 136.2 um. That is within the specification's 3%, which the
+block and the SoC grid share. It is an estimate, for the same reason as the power.
 
 IR budget
 ~~~~~~~~~
@@ -541,47 +554,36 @@ IR budget
 The block is held to 3% of the 0.7 V supply (21 mV) of static drop on each rail, measured from ideal sources at the
 feed points listed under ``[power]`` in ``signoff/slaney_bnr.toml``. The feed points assume one VDD and one VSS bump
 every 43.2 um in both directions on the block's M9 straps (VDD at x = 9.24 + 43.2k um, VSS at x = 28.84 + 43.2k um,
-rows at y = 25.5, 68.7 and 111.9 um), each a 16 um pad joined to its strap at three points 6 um apart. Your bumps,
-package and any grid above M9 must deliver each rail at those points from the chip's budget beyond the block's 3%,
-because the drops add. At full load the block draws about 197 mA a rail (138 mW, run r05's sign-off power), and up
-to about 10 mA through a single bump over the register files in the west third. The grid is derived in the plan
+rows at y = 25.5, 68.7 and 111.9 um), each a 16 um pad joined to its strap at three points 6 um apart. That is 30
+VDD and 27 VSS bumps. Your bumps, package and any grid above M9 must deliver each rail at those points from the
+chip's budget beyond the block's 3%, because the drops add. At full load the block draws about 197 mA a rail
+(138.1 mW at 0.7 V, run r07's sign-off power), about 6.6 mA a VDD bump on average. The grid is derived in the plan
 (Power grid).
 
 Open items
 ----------
 
-These items of run r05 are still open. All but the last stand in the sign-off's list of open items.
+Run r07 is not signed off. The sign-off command failed the two checks below. Every other check passed, among them
+setup and hold in every mode and corner (worst setup +8.9 ps at SS, worst hold +2.9 ps at FF), port skew, clock
+slew, static IR drop, routing, DRC, LVS, and the bench on RTL and on both netlists. The project's own checks
+(floorplan, SLVT share, scan shift through all 16 chains, four-state reset, clock report) passed too. The last row
+below is no check of the sign-off but a limit of the models.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (run r05)
+     - Figure (run r07)
      - What it means for you
-   * - Setup in ``func`` and ``bist``
-     - -44.1 ps at SS on 19 endpoints inside the horizontal-edge filter
-     - None at the ports. The block does not yet close 1.0 GHz at SS.
-   * - Hold in ``func`` and ``bist``
-     - -0.25 ps at FF on one internal endpoint
-     - None at the ports
-   * - Hold in ``shift``
-     - -490 ps at SS on 122 chain links into the APB registers
-     - Scan shift can fail at silicon until this is repaired. The shift simulation passes because it has no delays.
-   * - Slew and port buffering
-     - 189 pins over the slew limit at SS (0.84 ns worst), on the ``scan_mode`` and ``bist_mode`` nets, and no
-       port buffer on ``bist_mode``
-     - Drive ``bist_mode`` and ``scan_mode`` as static pins.
-   * - Port skew
-     - 56.4 ps against 50 on 6 of 118 port registers at SS
-     - The port budgets above hold against the mean arrival, with that spread.
-   * - Static IR drop
-     - VDD 5.13%, VSS 3.97%, against 3%
-     - The block needs its grid changed, and the IR budget above is not yet agreed.
-   * - Size
-     - 73,788 cells after synthesis against the planned 50,000
-     - None
+   * - Slew, every mode
+     - 73 pins over the 0.32 ns limit at SS (worst 0.425 ns at ``_087221_/A1``), 46 at TT and FF (0.396 and
+       0.405 ns). At SS 64 of the 73 are loads of the buffer tree of ``u_mbist.bist_en`` and 9 are loads of three
+       line-buffer registers.
+     - None at the ports. Setup and hold pass with these slews.
+   * - Committed views (``rebuilt``)
+     - The four Liberty files then in ``views/`` were those of run r06 and differed from run r07's in 620 to 688
+       entries. The LEF was equal.
+     - ``views/`` now holds the views of run r07.
    * - Early clock-to-output in the models
-     - Up to 143 ps later than the block on ``s_axis_tready`` at SS
+     - Up to 55.3 ps later than the block on ``s_axis_tready`` at SS
      - Time the hold at the block's outputs flat (see Views).
-
-The views of the released run will replace those of run r05, and this document's figures with them.

@@ -36,7 +36,7 @@ Run length
 ~~~~~~~~~~
 
 A run takes exactly 5,128 core cycles, as BIST_CYCLES reads after it (the bench's ``FIGURE bist_cycles 5128`` in
-the ``test=bist`` run of the r06 sign-off). From the rising edge of ``bist_start`` on the pin to the rise of
+the ``test=bist`` run of the r07 sign-off). From the rising edge of ``bist_start`` on the pin to the rise of
 ``bist_done`` the bench counted 5,131 cycles, since the pin is registered and its edge detected first. At 1.0 GHz a
 run takes 5.1 us, against the specification's limit of 25,000 cycles.
 
@@ -150,7 +150,7 @@ Gate-level evidence
 
 The sign-off command's ``gatesim`` check runs every bench run on the synthesized netlist and on the final netlist of
 the routed block, each from three random starts (memories and uninitialized state filled at random) and from all
-ones, with cells from Liberty and no delays. In the r06 sign-off these runs passed on the final netlist:
+ones, with cells from Liberty and no delays. In the r07 sign-off these runs passed on the final netlist:
 
 .. list-table::
    :header-rows: 1
@@ -168,8 +168,9 @@ ones, with cells from Liberty and no delays. In the r06 sign-off these runs pass
      - seed1, seed2, seed3, ones
      - pass
 
-So the BIST run passes on the final netlist, and the fail bits come out as above, from every start. These runs check
-function only. Static timing checks the BIST paths in mode ``bist``.
+So the BIST run passes on the final netlist, and the fail bits come out as above, from every start. Each
+``final/test=bist`` run read BIST_CYCLES as 5,128 and counted 5,131 cycles from the ``bist_start`` edge, as on RTL.
+These runs check function only. Static timing checks the BIST paths in mode ``bist``.
 
 Scan
 ----
@@ -177,31 +178,122 @@ Scan
 Chains
 ~~~~~~
 
-In run r06, 15,290 SDFH scan flip-flops stand on the 16 chains. The other ten flip-flops are plain
-flip-flops of the synchronizers: the two reset synchronizers, which are asynchronous, the synchronizer of the
+In run r07, 15,290 SDFH scan flip-flops stand on the 16 chains, 955 or 956 to a chain. The other ten flip-flops are
+plain flip-flops of the synchronizers: the two reset synchronizers, which are asynchronous, the synchronizer of the
 core-in-reset flag, and the request and acknowledge synchronizers of the register handshake. The chains are stitched
 by placement on the placed database. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The SDFH cells have only a
 QN output, so every stage inverts, and a chain of odd length gives the complement of its input.
 
-.. list-table:: Chains of run r06
+.. list-table:: Chains of run r07
    :header-rows: 1
 
-   * - Chains
+   * - Chain
      - Flip-flops
-     - Inversions
      - Polarity at ``scan_out``
-   * - 0, 2, 5, 8, 10, 13
-     - 955
+     - First flip-flop (at ``scan_in``)
+     - Last flip-flop (at ``scan_out``)
+     - Lock-up latch
+   * - 0
      - 955
      - inverted
-   * - 1, 3, 4, 6, 7, 9, 11, 12, 14, 15
-     - 956
+     - ``u_hist.near_word[53]$_DFF_P_``
+     - ``u_hist.near_word[51]$_DFF_P_``
+     - none
+   * - 1
      - 956
      - same
+     - ``u_hist_bank0.wdata_q[53]$_DFF_P_``
+     - ``u_hist.near_word[58]$_DFF_P_``
+     - none
+   * - 2
+     - 955
+     - inverted
+     - ``u_hist.near_word[8]$_DFF_P_``
+     - ``u_hist.data_lane[5]$_DFF_P_``
+     - none
+   * - 3
+     - 956
+     - same
+     - ``u_hist.near_word[72]$_DFF_P_``
+     - ``u_hist.data_lane[11]$_DFF_P_``
+     - none
+   * - 4
+     - 956
+     - same
+     - ``u_qest.window[585]$_DFF_P_``
+     - ``u_qest.window[630]$_DFF_P_``
+     - none
+   * - 5
+     - 955
+     - inverted
+     - ``u_qest.window[633]$_DFF_P_``
+     - ``u_qest.window[592]$_DFF_P_``
+     - none
+   * - 6
+     - 956
+     - same
+     - ``u_qest.window[504]$_DFF_P_``
+     - ``u_qest.window[533]$_DFF_P_``
+     - none
+   * - 7
+     - 956
+     - same
+     - ``u_qest.window[404]$_DFF_P_``
+     - ``u_qest.window[317]$_DFF_P_``
+     - none
+   * - 8
+     - 955
+     - inverted
+     - ``u_pixel.u_axis_in.luma_data[0]$_DFF_P_``
+     - ``u_apb_regs.apb_rdata[12]$_SDFF_PP0_``
+     - ``scan_lockup8_0`` before position 927
+   * - 9
+     - 956
+     - same
+     - ``u_norm.g_lane[3].partial[0][42]$_DFF_P_``
+     - ``u_apb_regs.req_wdata[17]$_DFFE_PP_``
+     - ``scan_lockup9_0`` before position 911
+   * - 10
+     - 955
+     - inverted
+     - ``u_norm.g_lane[1].partial[0][41]$_DFF_P_``
+     - ``u_dct_row.diff_q[1][1]$_DFFE_PP_``
+     - none
+   * - 11
+     - 956
+     - same
+     - ``u_dct_row.diff_q[2][3]$_DFFE_PP_``
+     - ``u_dct_row.diff_q[2][1]$_DFFE_PP_``
+     - none
+   * - 12
+     - 956
+     - same
+     - ``u_dct_row.diff_q[2][0]$_DFFE_PP_``
+     - ``u_dct_row.odd_71[2][6]$_DFF_P_``
+     - none
+   * - 13
+     - 955
+     - inverted
+     - ``u_dct_row.odd_25[2][2]$_DFF_P_``
+     - ``u_dct_col.outer_118[11]$_DFF_P_``
+     - none
+   * - 14
+     - 956
+     - same
+     - ``u_dct_col.even_outer[5]$_DFF_P_``
+     - ``u_dct_bank0.wdata_q[55]$_DFF_P_``
+     - none
+   * - 15
+     - 956
+     - same
+     - ``u_dct_bank0.wdata_q[60]$_DFF_P_``
+     - ``u_dct_col.odd_106[2][3]$_DFF_P_``
+     - none
 
-Each chain takes its ``clk`` flip-flops first and its ``pclk`` flip-flops last. Where a chain passes from one tree
-to the other (chains 7 and 8), a lock-up latch (DLLx1, ``scan_lockup*``) holds the bit for half a cycle, so the
-chain shifts correctly whichever tree the clock reaches first. The latch adds no shift cycle.
+Each chain takes its ``clk`` flip-flops first and its ``pclk`` flip-flops last. In run r07 only chains 8 and 9
+reach the ``pclk`` flip-flops, the last 29 of chain 8 and the last 46 of chain 9. Ahead of the first of them a
+lock-up latch (DLLx1) holds the bit for half a cycle, so the chain shifts correctly whichever tree the clock reaches
+first. The latch adds no shift cycle and is not listed in the chain description.
 
 Chain description
 ~~~~~~~~~~~~~~~~~
@@ -291,13 +383,13 @@ polarity. You can also give it the hand-off netlist and chain description::
     tests/scan/run.sh build/slaney_bnr/results/asap7/slaney_bnr/base/6_final.odb build/scan
     tests/scan/run.sh --netlist build/handoff/slaney_bnr.v build/handoff/scan_chains.txt build/scan-handoff
 
-On the final database of run r06 every chain passed::
+On the final database of run r07 every chain passed (check ``scan-shift`` of ``make signoff``)::
 
     PASS  chain  0:  955 flip-flops, inverted, 513 bits
     PASS  chain  1:  956 flip-flops,     same, 512 bits
     ...
     SCAN SHIFT PASS (0 of 16 chains failed)
 
-This test checks shift only, without delays. No ATPG patterns are generated, and capture is not simulated. Static
-timing of mode ``shift`` still misses hold by 490 ps at SS on 122 chain links into the APB registers (run r05), so
-shift at silicon waits for that repair.
+This test checks shift only, without delays. No ATPG patterns are generated, and capture is not simulated. The
+timing of the shift is covered by static timing of mode ``shift``, which passed in the r07 sign-off with a worst
+setup slack of +988 ps at SS and a worst hold slack of +4.1 ps at SS and +2.9 ps at FF.
