@@ -11,19 +11,6 @@ set dbu [$block getDefUnits]
 set buffer_cell BUFx4f_ASAP7_75t_L
 set group_size 24
 
-# Find the output net of a new buffer, whose names insert_buffer may extend with a number
-proc buffer_net {count} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match eco_slew_${count}* [$inst getName]]} {
-      set net [[$inst findITerm Y] getNet]
-      if {$net ne "NULL"} {
-        return $net
-      }
-    }
-  }
-  error "ECO route: buffer $count not found"
-}
-
 set file [open $::env(RESULTS_DIR)/5_4_eco_slew_nets.txt]
 set entries [lsearch -all -inline -not [split [read $file] "\n"] ""]
 close $file
@@ -70,7 +57,7 @@ foreach entry $entries {
     }]
     insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list [expr {$x / double($dbu)}] \
       [expr {$y / double($dbu)}]] -buffer_name eco_slew_$count -net_name eco_slew_net_$count
-    lappend touched [buffer_net $count] $net
+    lappend touched [[lindex $loads 0 0] getNet] $net
     incr count
     puts "ECO route: [$net getName], [llength $loads] loads behind one buffer at the driver"
     continue
@@ -87,7 +74,7 @@ foreach entry $entries {
     }]
     insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
       -buffer_name eco_slew_$count -net_name eco_slew_net_$count
-    lappend touched [buffer_net $count]
+    lappend touched [[lindex $group 0 0] getNet]
     incr count
   }
   lappend touched $net
