@@ -227,31 +227,6 @@ if {[llength $ends]} {
   puts "ECO: the hold swaps left [llength $ends] setup endpoints under 0 ps"
 }
 
-# List the nets over 95% of the slew limit for the routing step, which splits their loads between new buffers.
-# Run r07 left 73 pins up to 0.425 ns at SS against 0.32, 64 of them on one BUFx5 net with 77 loads, whose wires
-# added 160 ps of slew that the placement estimate did not show.
-set_max_transition [expr {0.95 * 320.0}] [current_design]
-set report $::env(RESULTS_DIR)/5_4_eco_slew.rpt
-report_check_types -max_slew -violators > $report
-set file [open $report]
-set slew_nets {}
-foreach line [split [read $file] \n] {
-  if {[regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $line -> name]} {
-    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
-      dict set slew_nets [$net getName] 1
-    }
-  }
-}
-close $file
-set file [open $::env(RESULTS_DIR)/5_4_eco_slew_nets.txt w]
-foreach name [dict keys $slew_nets] {
-  puts $file $name
-}
-close $file
-puts "ECO: [dict size $slew_nets] nets over 304 ps of slew"
-
 # List what still misses hold. Delay cells would need their nets routed again, and a detailed route of a few
 # changed nets on this database rerouted the whole die (over a million violations in its first pass, 37 GB), so the
 # stage makes no change that needs new wires.
@@ -273,7 +248,3 @@ puts "ECO: [dict size $::swaps] swaps written"
 
 # Apply them to the routed database in a session of its own
 exec >@stdout 2>@stderr openroad -no_init -no_splash -exit $::env(PROJECT_DIR)/flow/eco_apply.tcl
-
-# Split the loads of the nets over the slew limit between new buffers and route them, in a session of its own
-exec >@stdout 2>@stderr openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit \
-  $::env(PROJECT_DIR)/flow/eco_route.tcl

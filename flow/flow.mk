@@ -68,11 +68,10 @@ route: shift-hold
 	@$(FLOW_STAGE) route shift-hold $(FLOW_RESULTS)/5_route.odb Routing -- \
 		$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-route
 
-# Repair the last timing misses on the routed wires by swaps that keep the wires, and the last slew misses by
-# buffers whose nets are routed again
+# Repair the last timing misses on the routed wires by swaps that keep the wires
 eco: route
-	@$(FLOW_STAGE) eco route $(FLOW_RESULTS)/5_4_eco_route.odb Routing $(FLOW_PROJECT)/flow/eco.tcl \
-		$(FLOW_PROJECT)/flow/eco_apply.tcl $(FLOW_PROJECT)/flow/eco_route.tcl -- \
+	@$(FLOW_STAGE) eco route $(FLOW_RESULTS)/5_4_eco.odb Routing $(FLOW_PROJECT)/flow/eco.tcl \
+		$(FLOW_PROJECT)/flow/eco_apply.tcl -- \
 		$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 
 final: eco
