@@ -8,8 +8,8 @@ at the ports and registers is in the Slaney-BNR interface document, and the test
 guide.
 
 The figures below come from run r07, which built the block with ``make signoff`` from a clean checkout of commit
-13dca72. The block is not signed off: the sign-off command failed on slew and on the committed views, and passed
-every other check (see Open items). Every macro has a typical-only timing and power view, so timing, power and IR
+13dca72 and ran the sign-off again with its views committed. The block is not signed off: the sign-off fails on
+slew and passes every other check (see Open items). Every macro has a typical-only timing and power view, so timing, power and IR
 figures are estimates.
 
 Views
@@ -82,8 +82,8 @@ Time the top with propagated clocks. On an ideal clock OpenSTA takes these tree 
 In ``shift`` the APB registers take ``clk`` through the test clock multiplexer, whose ``clk`` input hangs on the tree
 level that balances them with the other registers, so the ``shift`` models give the same ``clk`` paths as ``func``.
 
-The run record "Abstract against block timing at the ports, run r07" (``runs/abstract_r07.rst``) compares the models
-with the block's own timing at every port. Setup and hold at the inputs agree exactly. The late clock-to-output
+The run record "Abstract against block timing at the ports, run r07" compares the models with the block's own
+timing at every port. Setup and hold at the inputs agree exactly. The late clock-to-output
 agrees within 2.2 ps on the pixel outputs and within 10.5 ps on the others (``bist_done`` at FF), where the model
 leaves out the delay of the wire to the pin. Each output has one clock-to-output arc, though, taken from its latest
 path, so the models show the earliest change of an output too late: by 55 ps on ``s_axis_tready``, 50 ps on
@@ -563,11 +563,11 @@ chip's budget beyond the block's 3%, because the drops add. At full load the blo
 Open items
 ----------
 
-Run r07 is not signed off. The sign-off command failed the two checks below. Every other check passed, among them
+Run r07 is not signed off. The sign-off fails on slew, the first row below. Every other check passed, among them
 setup and hold in every mode and corner (worst setup +8.9 ps at SS, worst hold +2.9 ps at FF), port skew, clock
-slew, static IR drop, routing, DRC, LVS, and the bench on RTL and on both netlists. The project's own checks
-(floorplan, SLVT share, scan shift through all 16 chains, four-state reset, clock report) passed too. The last row
-below is no check of the sign-off but a limit of the models.
+slew, static IR drop, routing, DRC, LVS, the committed views and the bench on RTL and on both netlists. The
+project's own checks (floorplan, SLVT share, scan shift through all 16 chains, four-state reset, clock report)
+passed too. The last row below is no check of the sign-off but a limit of the models.
 
 .. list-table::
    :header-rows: 1
@@ -577,13 +577,9 @@ below is no check of the sign-off but a limit of the models.
      - What it means for you
    * - Slew, every mode
      - 73 pins over the 0.32 ns limit at SS (worst 0.425 ns at ``_087221_/A1``), 46 at TT and FF (0.396 and
-       0.405 ns). At SS 64 of the 73 are loads of the buffer tree of ``u_mbist.bist_en`` and 9 are loads of three
-       line-buffer registers.
+       0.405 ns). At SS 64 of the 73 are loads of the buffer tree of ``u_mbist.bist_en``, and 9 are the pins of
+       three HB4xp67 hold buffers' nets, each driving two loads over about 42 um.
      - None at the ports. Setup and hold pass with these slews.
-   * - Committed views (``rebuilt``)
-     - The four Liberty files then in ``views/`` were those of run r06 and differed from run r07's in 620 to 688
-       entries. The LEF was equal.
-     - ``views/`` now holds the views of run r07.
    * - Early clock-to-output in the models
      - Up to 55.3 ps later than the block on ``s_axis_tready`` at SS
      - Time the hold at the block's outputs flat (see Views).

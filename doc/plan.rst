@@ -174,6 +174,9 @@ nets, and 5,227 of the 15,030 flip-flops drive nothing but inverters. Synthesis 
 logic for the rest, but not for these. Synthesis is left as it is, and this is the first place to look for
 area recovery.
 
+The RTL fixes after the freeze, each recorded with its run, changed the count little: run r07 synthesized 71,969 cells
+and placed 84,111 with taps, clock tree and repair buffers.
+
 The locked ``cells`` figure of the sign-off limits is the ceiling base of the size check, not a plan.
 
 Memories

@@ -85,3 +85,14 @@ without fill, tap or decap. A record of each run that decided something sits bes
      - 0
      - 0 (second pass; the first pass's ECO fault gave 43,264 router and 36,648 DRC markers)
      - ``r06_closure.rst``
+   * - r07
+     - 13dca72 (second pass from 2b5089e, same flow)
+     - GDS and full sign-off
+     - 84,111 with taps
+     - 12,816
+     - +8.9 (sign-off)
+     - 0 (sign-off)
+     - +2.9 (FF), +2.9 (shift, FF)
+     - 0
+     - 0
+     - ``r07_closure.rst``

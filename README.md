@@ -6,60 +6,64 @@ DCT coefficients, filters every 8x8 block edge with a strength chosen from that 
 returns the filtered pictures on a second AXI4-Stream. It is one flat ASAP7 block at 1.0 GHz with 16 SRAM macros,
 memory BIST and 16 scan chains, configured over APB.
 
-![Routed block, run r06: macros dark, registers coloured by unit, other cells grey](doc/layout.png)
+![Routed block, run r07: macros dark, registers coloured by unit, other cells grey](doc/layout.png)
 
-The design is **not signed off**: run r06 passes 24 sign-off checks and leaves three open (see Status).
+The design is **not signed off**: run r07 passes 28 sign-off checks and leaves one open, slew (see Status).
 
 ## Targets and results
 
-Figures come from run r06 (`runs/r06_closure.rst`). It started as `make signoff` from a clean checkout of commit
-01f8a76, resumed at the clock tree from bd05417 after a legalization failure there, and ran its last pass (ECO,
-finishing, views, own checks and the sign-off command with `--record`) from commit 99f9220. Every macro has a typical-only timing
-and power view, so timing, power and IR figures are estimates.
+Figures come from run r07 (`runs/r07_closure.rst`). It ran as `make signoff` from a clean checkout of commit
+13dca72, and its second pass, from commit 2b5089e with r07's views committed and the same flow, repeated the ECO and
+finishing stages, the views, the own checks and the sign-off command with `--record`. Every macro has a
+typical-only timing and power view, so timing, power and IR figures are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS, 30 ps uncertainty, 5% OCV | +9.3 ps (estimate) | sign-off, run r06 |
-| Hold | SS, TT and FF, every mode | +5.5 ps at FF in `func` and `bist`; -23.6 ps in `shift` on 11 to 13 APB inputs (estimate) | sign-off, run r06 |
-| Throughput | one MB per 96 cycles | 96 cycles | bench `workload`, run r06 |
-| Latency | at most 336 cycles | 324 cycles | bench `workload`, run r06 |
-| Memory BIST | at most 25,000 cycles | 5,128 cycles, passing on the final netlist | bench `bist` and `gatesim`, run r06 |
-| Size | about 50,000 cells (requirements' estimate) | 71,969 cells after synthesis, 84,236 placed with taps; planned size is the frozen netlist's (`doc/plan.rst`, Size) | sign-off, run r06 |
-| Outline | frozen die 418.77 x 139.59 um | 418.77 x 139.59 um (58,456 um2), 54.1% at the floorplan | floorplan check, run r06 |
-| Scan | 16 chains within 10% | 16 chains of 955 and 956 flip-flops, all shift clean | scan shift simulation, run r06 |
-| SLVT share | at most 32% | 1.3% (1,079 of 84,236 cells) | `flow/check_design.py`, run r06 |
-| Static IR drop | at most 3% per rail | VDD 1.60%, VSS 1.74% (estimate) | sign-off, run r06 |
-| Port skew | 50 ps at the port registers | 40.5 ps | sign-off, run r06 |
-| Clock-pin slew | 60 ps at TT | 35.0 ps | sign-off, run r06 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 33 pins up to 0.347 ns against 0.32 | sign-off, run r06 |
-| Power | | 138.2 mW at the workload (estimate) | sign-off, run r06 |
-| DRC, LVS, routing | clean | 0 markers, LVS clean, 0 router markers | sign-off, run r06 |
-| Crossings | every crossing listed with its scheme | one open: request data into `scan_out[9]` | sign-off, run r06 |
-| Reset to known outputs | no control output unknown | 0 of 8 unknown | four-state simulation, run r06 |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.0% branches | sign-off, run r06 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 17 of 20 (85%) | sign-off, run r06 |
-| CI | 20 minutes | 17.8 minutes in a fresh clone at 428e34a | `.ci/run` |
+| Core clock, setup | 1.0 GHz at SS, 30 ps uncertainty, 5% OCV | +8.9 ps (estimate) | sign-off, run r07 |
+| Hold | SS, TT and FF, every mode | +2.9 ps at FF in every mode, +4.1 ps at SS in `shift` (estimate) | sign-off, run r07 |
+| Throughput | one MB per 96 cycles | 96 cycles | bench `workload`, run r07 |
+| Latency | at most 336 cycles | 324 cycles | bench `workload`, run r07 |
+| Memory BIST | at most 25,000 cycles | 5,128 cycles, passing on the final netlist | bench `bist` and `gatesim`, run r07 |
+| Size | about 50,000 cells (requirements' estimate) | 71,969 cells after synthesis, 84,111 placed with taps; planned size is the frozen netlist's (`doc/plan.rst`, Size) | sign-off, run r07 |
+| Outline | frozen die 418.77 x 139.59 um | 418.77 x 139.59 um (58,456 um2), 57.1% utilization | sign-off, run r07 |
+| Scan | 16 chains within 10% | 16 chains of 955 and 956 flip-flops, all shift clean | scan shift simulation, run r07 |
+| SLVT share | at most 32% | 1.2% (979 of 84,111 cells) | `flow/check_design.py`, run r07 |
+| Static IR drop | at most 3% per rail | VDD 1.56%, VSS 1.71% (estimate) | sign-off, run r07 |
+| Port skew | 50 ps at the port registers | 42.9 ps at SS | sign-off, run r07 |
+| Clock-pin slew | 60 ps at TT | 43.3 ps | sign-off, run r07 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 73 pins up to 0.425 ns against 0.32 at SS | sign-off, run r07 |
+| Power | | 138.1 mW at the workload (estimate) | sign-off, run r07 |
+| DRC, LVS, routing | clean | 0 markers, LVS clean, 0 router markers | sign-off, run r07 |
+| Crossings | every crossing listed with its scheme | all 3,453 listed | sign-off, run r07 |
+| Reset to known outputs | no control output unknown | 0 of 8 unknown | four-state simulation, run r07 |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.0% branches | sign-off, run r07 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 17 of 20 (85%) in r07's first pass; 30 of 30 and 17 of 20 with the DCT bank check | sign-off, run r07; `make bench-mutants` at 37d3ed9 |
+| CI | 20 minutes | CIFIGURE | `.ci/run` |
 
 ## Status
 
-Closed in run r06, each at its cause (`runs/r06_closure.rst`): setup in the horizontal-edge filter (window selects
-registered one-hot a cycle earlier), hold in `func` and `bist` (the timing ECO on extracted wires), the chain links
-in `shift` (lock-up latches and the test clock multiplexer's `clk` input hung for balance), the buffer trees of
-`scan_mode` and `bist_mode` with a buffer at every input, `scan_en` timed in `shift`, port skew, clock slew, IR drop
-(a redesigned grid), the `rtl` check (register names that synthesis had changed), DRC, LVS and routing. The outline
-is held at the frozen die, and the floorplan check fails on any other. The bench holds APB wait states to the exact
-bounds of the specification and plays small pictures back to back. The hand-off views, the test guide and the
-integration notes are in place.
+Closed in run r07, each at its cause (`runs/r07_closure.rst`): hold in `shift`, by a stage after the clock tree
+that repairs the `pclk` registers' paths under the `shift` constraints (-23.6 ps in r06, +4.1 ps at SS and +2.9 ps
+at FF now), and the crossing of the request data into `scan_out[9]`, by a static entry for every chain end on an APB
+register. Closed in run r06 and held in r07: setup, hold in `func` and `bist`, the chain links in `shift`, the
+buffer trees of `scan_mode` and `bist_mode`, `scan_en` timed in `shift`, port skew, clock slew, IR drop, the `rtl`
+check, DRC, LVS and routing. The outline is held at the frozen die. The general survivor of the mutants,
+`u_dct_col.read_enable[3]` held at 1, is caught by a check in the DCT bank model that no word is read twice without
+a write in between (`tb/README.rst`).
 
-Open, each in `signoff/pending`:
+Open, in `signoff/pending`:
 
-- Hold in `shift` misses by 23.6 ps on 11 to 13 APB inputs into the `pclk` registers.
-- 33 pins are up to 27 ps over the 0.32 ns slew limit.
-- The held request data of the register handshake reaches `scan_out[9]` at the end of chain 9, a crossing seen only
-  at the test output, which the configuration does not list.
-- One mutant of the first set and three of the control set survive (`tb/README.rst`).
-- The hand-off models show the earliest output change too late on two outputs (`runs/abstract_r05.rst`, not yet
-  repeated on r06), and the integration notes still give some figures of run r05.
+- Slew: 73 pins are up to 0.425 ns against 0.32 at SS. 64 of them are loads of one BUFx5 net of the `bist_en` tree
+  with 77 loads, whose routed wires add 167 ps that the placement estimate did not show. Repair 15% inside the limit
+  (r07), SLVT drivers (analysis) and new buffers rerouted in the ECO stage (detailed routing did not converge) have
+  not closed it. A fanout limit in the flow's constraints, from placement on, is the next step.
+
+Not in the sign-off, and open:
+
+- Three mutants of the control set survive, each argued equivalent in `tb/README.rst`.
+- The hand-off models give each output one clock-to-output arc, from its latest path, so they show the earliest
+  change of `s_axis_tready` 55 ps and of `m_axis_tvalid` 50 ps too late at SS (`runs/abstract_r07.rst`). Time the
+  hold of the registers that capture the block's outputs flat.
 
 ## Hand-off
 
@@ -67,13 +71,13 @@ Open, each in `signoff/pending`:
 macros as instances, the LEF abstract, Liberty timing models of `func` and `shift` at SS and FF (one corner and mode
 a session), the final netlist, SPEF at both corners, the SDC of each mode and the scan chain description.
 `make handoff-views FLOW_RESULTS=DIR` builds them from a results folder without running the flow. The LEF and Liberty
-views of run r06 are committed in `views/`, and the sign-off holds them equal to the rebuilt ones (`rebuilt`). The
+views of run r07 are committed in `views/`, and the sign-off holds them equal to the rebuilt ones (`rebuilt`). The
 integration notes (`doc/integration.rst`) and the test guide (`doc/test.rst`) go with them.
 
 ## Release
 
-Release 1.0 is not declared: the block is not signed off. The views of run r06 are committed and pass `rebuilt`
-against that run, and the BIST run and the scan shift pass on its final netlist.
+Release 1.0 is not declared: the block is not signed off on slew. The views of run r07 are committed in `views/`
+and pass `rebuilt` against that run, and the BIST run and the scan shift pass on its final netlist.
 
 ## Using the repository
 
