@@ -134,4 +134,55 @@ With the views of r07 committed in ``views/`` and the flow of 13dca72 (commit 2b
 again in the same checkout and ``build/``. The ECO and finishing stages ran again, since the routing step had
 invalidated them, and the hand-off views, the own checks and the sign-off command followed.
 
-.. second pass result
+It gave::
+
+    SIGNOFF OPEN slaney_bnr (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, levels,
+    faults, record
+
+The ECO and finishing stages had the same input hashes as in the first pass, and every figure came out the same,
+so their results are those of the first pass. ``rebuilt`` passed on the committed views. The mutation check, which
+now ran with the DCT bank check in the macro model, caught 30 of 30 of the general draw and 17 of 20 in control
+logic. ``runs/signoff.csv`` is recorded from this pass.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r06
+     - r07
+   * - Setup, worst (SS)
+     - +9.3 ps
+     - +8.9 ps
+   * - Hold in ``func`` and ``bist`` (FF)
+     - +5.5 ps
+     - +2.9 ps
+   * - Hold in ``shift``
+     - -23.6 ps (TT), 11 to 13 endpoints
+     - +4.1 ps (SS), +9.0 ps (TT), +2.9 ps (FF)
+   * - Slew over 0.32 ns (SS)
+     - 33 pins, worst 0.347 ns
+     - 73 pins, worst 0.425 ns
+   * - Crossings
+     - one unlisted, into ``scan_out[9]``
+     - all 3,453 listed
+   * - Port skew (SS)
+     - 40.5 ps
+     - 42.9 ps
+   * - IR drop, VDD and VSS
+     - 1.60%, 1.74%
+     - 1.56%, 1.71%
+   * - Placed cells
+     - 84,236
+     - 84,111
+   * - Mutants caught
+     - 29 of 30, 17 of 20
+     - 30 of 30, 17 of 20
+   * - Sign-off
+     - FAIL, 24 passed
+     - OPEN, 28 passed, slew open
+
+Not checked: the routing ECO step was not carried to a routed result, and the flavour swap of slew drivers was
+analysed on r07's database but not routed or signed off.
