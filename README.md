@@ -8,7 +8,8 @@ memory BIST and 16 scan chains, configured over APB.
 
 ![Routed block, run r07: macros dark, registers coloured by unit, other cells grey](doc/layout.png)
 
-The design is **not signed off**: in run r07 the sign-off gives `SIGNOFF OPEN`, with 28 checks passed and one open, slew (see Status).
+The design is **not signed off**: in run r07 the sign-off gives `SIGNOFF OPEN`, with 28 checks passed and one
+open, slew (see Status).
 
 ## Targets and results
 
@@ -61,6 +62,8 @@ Open, in `signoff/pending`:
 Not in the sign-off, and open:
 
 - Three mutants of the control set survive, each argued equivalent in `tb/README.rst`.
+- CI took 24.1 minutes against the aim of 20. That run shared the machine with the sign-off command, and it has not
+  been timed alone on the last commit.
 - The hand-off models give each output one clock-to-output arc, from its latest path, so they show the earliest
   change of `s_axis_tready` 55 ps and of `m_axis_tvalid` 50 ps too late at SS (`runs/abstract_r07.rst`). Time the
   hold of the registers that capture the block's outputs flat.
