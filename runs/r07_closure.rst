@@ -125,7 +125,7 @@ Slew attempts
 The miss stays open in ``signoff/pending``. The cause is known: the placement estimate misses the resistance of
 the wires of high-fanout nets in the wrapper's BIST multiplexers, so repair stops short at placement and global
 route. A fanout limit in the flow's constraints (``set_max_fanout``), which would split such nets before the tree,
-is the next step. It needs a run from placement. A trial on branch ``fanout`` (commit 927083d, set_max_fanout 32 in
+is the next step. It needs a run from placement. A trial on branch ``fanout`` (commit 927083d, ``set_max_fanout 32`` in
 the flow's constraints), run to detailed placement at eight threads, left no signal net over 32 loads, against 603
 in r07, for 507 more buffers (79,654 instances before the tree, against 79,147). Its slew after routing is not known.
 
