@@ -33,7 +33,7 @@ bench-mutants:
 
 # Workload at the largest scorer count
 test-scorers:
-	tests/scorers/run.sh 12
+	FLOW_HOME=$(FLOW_HOME) tests/scorers/run.sh 12
 
 # Constraints and taps of the placed design
 early: gplace

@@ -14,7 +14,7 @@ for file in $(jq -r '.files[]' design.json); do
 done
 sed -i "s/parameter int SCORERS = [0-9]*;/parameter int SCORERS = $scorers;/" "$work/rtl/bnr_pkg.sv"
 grep -q "parameter int SCORERS = $scorers;" "$work/rtl/bnr_pkg.sv" || { echo "scorers: FAIL, package not changed"; exit 1; }
-cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 files="$work/rtl/bnr_pkg.sv $(ls $work/rtl/*.sv | grep -v bnr_pkg.sv) tb/macros/*.sv tb/slaney_bnr_tb.sv"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module slaney_bnr_tb \
     --Mdir "$work/obj" -o bench $files \
