@@ -10,3 +10,7 @@ source [file join $::env(PROJECT_DIR) constraints func.sdc]
 # clock edge. It gets no maximum here, because at the functional period its 15,000 loads across the die would
 # dominate setup repair, while the shift mode gives it 8 ns.
 set_input_delay {*}$core_side -min 0 [get_ports scan_en]
+
+# Hold every data net to 32 loads in the flow's repair. Run r07's repair left a BUFx5 with 77 loads whose routed
+# wires added 167 ps of slew at its far pins, which the placement estimate did not show.
+set_max_fanout 32 [current_design]

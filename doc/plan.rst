@@ -604,11 +604,22 @@ between ``clk`` registers are left to the functional repair, which times them wi
 stage found 55 endpoints under the margin, the worst at -71.8 ps, and inserted 90 hold buffers. It writes the
 database back in place of the tree's, where global routing reads it.
 
+Electrical repair
+~~~~~~~~~~~~~~~~~
+
+The kit limits slew to 320 ps on every pin. The flow's repair works 15% inside the slew and load limits
+(``SLEW_MARGIN`` and ``CAP_MARGIN`` of 15), and its constraints hold every data net to 32 loads
+(``set_max_fanout 32`` in the flow's SDC only; sign-off's modes have no fanout limit). The fanout limit is there for
+the wrapper's BIST multiplexers: in run r07 the repair left a BUFx5 driving 77 AOI21 inputs of the
+``u_mbist.bist_en`` tree, whose routed wires added 167 ps to the driver's 258 ps of output slew at the far pins,
+which the placement and global-route estimates did not show. Split before the tree, no such net reaches routing.
+The cost seen at placement was 507 buffers on 79,147 instances.
+
 Timing ECO
 ~~~~~~~~~~
 
 The flow repairs timing against estimated wires. ``make eco`` (``flow/eco.tcl``) then repairs the routed database
-against its extracted wires, the view that sign-off takes, in two steps that change no wire.
+against its extracted wires, the view that sign-off takes, in three steps that change no wire.
 
 #. The cells of every path with less than 5 ps of setup slack go to SLVT, a round at a time, up to four rounds. The
    flavours share footprint and pins, so no wire changes.
@@ -618,6 +629,12 @@ against its extracted wires, the view that sign-off takes, in two steps that cha
    have no gate between two flip-flops. A round that leaves the worst setup or hold slack, or the count of hold
    misses, worse than before is undone. Slowing every launching flip-flop without that guard turned 12 endpoints
    under 5 ps into 83 misses on run r05's database.
+#. The driver of every net over 304 ps of slew (5% inside the kit's 320 ps) goes to SLVT, up to two rounds, and a
+   swap that leaves hold or setup worse and under its margin is undone, driver by driver. On run r06's routed database the first
+   round took 8 drivers to SLVT and brought the pins over 304 ps from 62 to 27. All 27 are on one net, a BUFx6f with
+   88 loads, whose driver went to SLVT in that round and can go no further. On run r07's database, swapping the
+   four drivers of its 73 pins over 320 ps left 54 over, since most of their slew came from the wires. The step is a
+   last repair of a few drivers; long nets are split before routing (Electrical repair).
 
 The stage reports the slack before and after and lists each endpoint that still misses hold. Extraction rewrites
 the wires in memory, so the analysis writes only its list of swaps, and a second session (``flow/eco_apply.tcl``)

@@ -227,6 +227,68 @@ if {[llength $ends]} {
   puts "ECO: the hold swaps left [llength $ends] setup endpoints under 0 ps"
 }
 
+# Swap the drivers of nets over the slew limit to SLVT, which gives the same footprint a stronger output. Run r06
+# left 33 pins up to 0.347 ns at SS against 0.32, on nets whose drivers the repair had sized on estimated wires.
+# The analysis holds slew 5% inside the limit, and a swap that leaves hold or setup worse below its margin is undone.
+proc slew_misses {} {
+  set report $::env(RESULTS_DIR)/5_4_eco_slew.rpt
+  report_check_types -max_slew -violators > $report
+  set file [open $report]
+  set pins {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  close $file
+  return $pins
+}
+
+# Hold slew 5% inside the kit's limit of 320 ps for this analysis only
+set_max_transition [expr {0.95 * 320.0}] [current_design]
+set strengthened 0
+for {set round 0} {$round < 2} {incr round} {
+  set misses [slew_misses]
+  if {![llength $misses]} break
+  set cells {}
+  foreach name $misses {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[drives_clock $inst] || [faster_master [$inst getMaster]] in {"" NULL}} continue
+    dict set cells [$inst getName] [list $inst [$inst getMaster]]
+  }
+  if {![dict size $cells]} break
+
+  # Keep each driver's swap only if neither side got worse below its margin. Each driver is judged alone, so that a
+  # hold buffer whose faster flavour would cut its own hold path does not take the other swaps back with it.
+  set kept 0
+  dict for {name entry} $cells {
+    lassign $entry inst master
+    set hold_before [expr {1e12 * [sta::worst_slack_cmd min]}]
+    set setup_before [expr {1e12 * [sta::worst_slack_cmd max]}]
+    swap $inst [faster_master $master]
+    set hold_after [expr {1e12 * [sta::worst_slack_cmd min]}]
+    set setup_after [expr {1e12 * [sta::worst_slack_cmd max]}]
+    if {($hold_after < $hold_before && $hold_after < $hold_margin) ||
+        ($setup_after < $setup_before && $setup_after < $setup_margin)} {
+      swap $inst $master
+      puts [format "ECO: slew swap of %s undone: hold %.2f to %.2f ps, setup %.2f to %.2f ps" $name \
+        $hold_before $hold_after $setup_before $setup_after]
+    } else {
+      incr kept
+    }
+  }
+  puts "ECO: slew round [expr {$round + 1}], [llength $misses] pins over 304 ps, $kept of [dict size $cells] drivers to SLVT"
+  incr strengthened $kept
+  if {!$kept} break
+}
+puts "ECO: $strengthened drivers swapped to SLVT for slew, [llength [slew_misses]] pins still over 304 ps"
+
 # List what still misses hold. Delay cells would need their nets routed again, and a detailed route of a few
 # changed nets on this database rerouted the whole die (over a million violations in its first pass, 37 GB), so the
 # stage makes no change that needs new wires.
