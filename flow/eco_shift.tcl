@@ -1,10 +1,13 @@
 # Shift-mode hold ECO on the routed database
 
-# Load the swapped database under the shift mode's constraints, with the wires that the timing ECO extracted. The
-# shift-hold stage repairs these paths at the placement estimate with 15 ps of margin, and in run r08 the routed
-# wires left the APB inputs into the pclk registers up to 38 ps short at SS. Only new cells and their nets change.
+# Load the swapped database under the shift mode's constraints at the fast corner alone, with the wires that the
+# timing ECO extracted. The APB inputs count from the register nearest the mean clock arrival, and with both
+# corners loaded that register is the one nearest both means. On run r08's routed database it clocked 58 ps later at
+# SS than the one that sign-off takes a corner at a time, and a two-corner session read +20.7 ps where sign-off
+# found -38.0 ps. The fast corner binds hold, and the delay that it adds grows at the slow one.
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
+set ::env(CORNERS) fast
 set constraints [open $::env(RESULTS_DIR)/5_5_shift.sdc w]
 puts $constraints "source [file join $::env(PROJECT_DIR) constraints shift.sdc]"
 close $constraints
@@ -14,9 +17,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 set hold_margin 10.0
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
-}
+read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco_before.spef
 
 # Collect the pclk registers, below the test clock multiplexer through buffers and clock gates
 set pclk_names {}
