@@ -16,7 +16,10 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
-set hold_margin 10.0
+
+# Repair to 25 ps. On the same database this session read -23.7 ps of worst hold at FF where sign-off, with its
+# own extraction, read -34.1 ps.
+set hold_margin 25.0
 read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco_before.spef
 
 # Collect the pclk registers, below the test clock multiplexer through buffers and clock gates
