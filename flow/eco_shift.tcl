@@ -61,7 +61,7 @@ set_false_path -hold -from $clk_registers -to [all_outputs]
 puts "ECO shift before repair:"
 report_worst_slack -min -digits 2
 report_tns -min -digits 2
-set misses [find_timing_paths -path_delay min -slack_max [expr {$hold_margin * 1e-12}] -group_path_count 1000 \
+set misses [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 \
   -endpoint_path_count 1]
 puts "ECO shift: [llength $misses] endpoints under $hold_margin ps"
 if {![llength $misses]} {
@@ -115,9 +115,7 @@ dict for {name net} $touched {
 }
 puts "ECO shift: $added cells added or resized, [dict size $touched] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_shift_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_shift_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)
