@@ -629,12 +629,12 @@ against its extracted wires, the view that sign-off takes, in three steps that c
    have no gate between two flip-flops. A round that leaves the worst setup or hold slack, or the count of hold
    misses, worse than before is undone. Slowing every launching flip-flop without that guard turned 12 endpoints
    under 5 ps into 83 misses on run r05's database.
-#. The driver of every net over 304 ps of slew (5% inside the kit's 320 ps) goes to SLVT, up to two rounds, and a
-   swap that leaves hold or setup worse and under its margin is undone, driver by driver. On run r06's routed database the first
-   round took 8 drivers to SLVT and brought the pins over 304 ps from 62 to 27. All 27 are on one net, a BUFx6f with
-   88 loads, whose driver went to SLVT in that round and can go no further. On run r07's database, swapping the
-   four drivers of its 73 pins over 320 ps left 54 over, since most of their slew came from the wires. The step is a
-   last repair of a few drivers; long nets are split before routing (Electrical repair).
+#. The driver of every net over 304 ps of slew (5% inside the kit's 320 ps) goes to SLVT, up to two rounds. A swap
+   that leaves hold or setup worse and under its margin is undone, driver by driver. On run r06's routed database
+   the first round took 8 drivers to SLVT and brought the pins over 304 ps from 62 to 27, all on one BUFx6f net with
+   88 loads. On run r07's database, swapping the four drivers of its 73 pins over 320 ps left 54 over, since most
+   of their slew came from the wires. The step mends a few drivers, and long nets are split before routing
+   (Electrical repair). In run r08 it took 10 drivers to SLVT and left 8 pins over 304 ps and none over 320 ps.
 
 The stage reports the slack before and after and lists each endpoint that still misses hold. Extraction rewrites
 the wires in memory, so the analysis writes only its list of swaps, and a second session (``flow/eco_apply.tcl``)

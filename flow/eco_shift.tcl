@@ -88,6 +88,7 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
