@@ -110,34 +110,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-
-# Route the signal nets of each new cell's row neighbours again too, whose pins may have lost their access points.
-# On run r08's database the first detailed route stopped 19 minutes in with DRT-1231, a pin without an access point,
-# on the SE pin of u_core_regs.g_wmat[3].entry[6], a net that it had not been given.
-set reach [expr {2 * [$block getDefUnits]}]
-set neighbours 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend new_boxes [$inst getBBox]
-  }
-}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  foreach new_box $new_boxes {
-    if {[$box yMin] != [$new_box yMin] || [$box xMin] > [$new_box xMax] + $reach ||
-        [$box xMax] < [$new_box xMin] - $reach} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $touched [$net getName]]} {
-        dict set touched [$net getName] $net
-        incr neighbours
-      }
-    }
-    break
-  }
-}
-puts "ECO shift: $neighbours nets of neighbouring cells to route again"
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -145,6 +117,11 @@ dict for {name net} $touched {
 }
 puts "ECO shift: $added cells added or resized, [dict size $touched] nets to route again"
 global_route -end_incremental
+
+# Find the pins' access points again, as the flow does ahead of global routing. Without this step the detailed route
+# on run r08's database stopped twice with DRT-1231 (a pin without an access point) on the SE pin of
+# u_core_regs.g_wmat[3].entry[6], once with the nets of the new cells' row neighbours routed again as well.
+pin_access
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_shift_drc.rpt -droute_end_iter 64 -verbose 1
 

@@ -96,3 +96,14 @@ without fill, tap or decap. A record of each run that decided something sits bes
      - 0
      - 0
      - ``r07_closure.rst``
+   * - r08
+     - 1992c97
+     - GDS and full sign-off
+     - 86,097 with taps
+     - 12,979
+     - +8.2 (sign-off)
+     - 0 (sign-off)
+     - +5.8 (FF), -38.0 (shift, SS), -34.1 (shift, FF)
+     - 0
+     - 0
+     - ``r08_slew_shift.rst``

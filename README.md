@@ -6,39 +6,37 @@ DCT coefficients, filters every 8x8 block edge with a strength chosen from that 
 returns the filtered pictures on a second AXI4-Stream. It is one flat ASAP7 block at 1.0 GHz with 16 SRAM macros,
 memory BIST and 16 scan chains, configured over APB.
 
-![Routed block, run r07: macros dark, registers coloured by unit, other cells grey](doc/layout.png)
+![Routed block, run r08: macros dark, registers coloured by unit, other cells grey](doc/layout.png)
 
-The design is **not signed off**: in run r07 the sign-off gives `SIGNOFF OPEN`, with 28 checks passed and one
-open, slew (see Status).
+The design is **not signed off**. Run r08 closed slew, but the sign-off found hold in `shift` missed by 38.0 ps at
+SS on APB inputs, and it gave `SIGNOFF FAIL` with 26 checks passed (see Status).
 
 ## Targets and results
 
-Figures come from run r07 (`runs/r07_closure.rst`). It ran as `make signoff` from a clean checkout of commit
-13dca72, and its second pass, from commit 2b5089e with r07's views committed and the same flow, repeated the ECO and
-finishing stages, the views, the own checks and the sign-off command with `--record`. Every macro has a
-typical-only timing and power view, so timing, power and IR figures are estimates.
+Figures come from run r08 (`runs/r08_slew_shift.rst`), which ran as `make signoff` from a clean checkout of commit
+1992c97. Every macro has a typical-only timing and power view, so timing, power and IR figures are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS, 30 ps uncertainty, 5% OCV | +8.9 ps (estimate) | sign-off, run r07 |
-| Hold | SS, TT and FF, every mode | +2.9 ps at FF in every mode, +4.1 ps at SS in `shift` (estimate) | sign-off, run r07 |
-| Throughput | one MB per 96 cycles | 96 cycles | bench `workload`, run r07 |
-| Latency | at most 336 cycles | 324 cycles | bench `workload`, run r07 |
-| Memory BIST | at most 25,000 cycles | 5,128 cycles, passing on the final netlist | bench `bist` and `gatesim`, run r07 |
-| Size | about 50,000 cells (requirements' estimate) | 71,969 cells after synthesis, 84,111 placed with taps; planned size is the frozen netlist's (`doc/plan.rst`, Size) | sign-off, run r07 |
-| Outline | frozen die 418.77 x 139.59 um | 418.77 x 139.59 um (58,456 um2), 57.1% utilization | sign-off, run r07 |
-| Scan | 16 chains within 10% | 16 chains of 955 and 956 flip-flops, all shift clean | scan shift simulation, run r07 |
-| SLVT share | at most 32% | 1.2% (979 of 84,111 cells) | `flow/check_design.py`, run r07 |
-| Static IR drop | at most 3% per rail | VDD 1.56%, VSS 1.71% (estimate) | sign-off, run r07 |
-| Port skew | 50 ps at the port registers | 42.9 ps at SS | sign-off, run r07 |
-| Clock-pin slew | 60 ps at TT | 43.3 ps | sign-off, run r07 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 73 pins up to 0.425 ns against 0.32 at SS | sign-off, run r07 |
-| Power | | 138.1 mW at the workload (estimate) | sign-off, run r07 |
-| DRC, LVS, routing | clean | 0 markers, LVS clean, 0 router markers | sign-off, run r07 |
-| Crossings | every crossing listed with its scheme | all 3,453 listed | sign-off, run r07 |
-| Reset to known outputs | no control output unknown | 0 of 8 unknown | four-state simulation, run r07 |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.0% branches | sign-off, run r07 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 (100%), 17 of 20 (85%) | sign-off, run r07 (second pass) |
+| Core clock, setup | 1.0 GHz at SS, 30 ps uncertainty, 5% OCV | +8.2 ps (estimate) | sign-off, run r08 |
+| Hold | SS, TT and FF, every mode | +5.8 ps at FF in `func` and `bist`; -38.0 ps at SS and -34.1 ps at FF in `shift`, on 4 and 26 APB inputs (estimate) | sign-off, run r08 |
+| Throughput | one MB per 96 cycles | 96 cycles | bench `workload`, run r08 |
+| Latency | at most 336 cycles | 324 cycles | bench `workload`, run r08 |
+| Memory BIST | at most 25,000 cycles | 5,128 cycles, passing on the final netlist | bench `bist` and `gatesim`, run r08 |
+| Size | about 50,000 cells (requirements' estimate) | 71,969 cells after synthesis, 86,097 placed with taps; planned size is the frozen netlist's (`doc/plan.rst`, Size) | sign-off, run r08 |
+| Outline | frozen die 418.77 x 139.59 um | 418.77 x 139.59 um (58,456 um2), 57.4% utilization | sign-off, run r08 |
+| Scan | 16 chains within 10% | 16 chains of 955 and 956 flip-flops, all shift clean | scan shift simulation, run r08 |
+| SLVT share | at most 32% | 1.2% (1,059 of 86,097 cells) | `flow/check_design.py`, run r08 |
+| Static IR drop | at most 3% per rail | VDD 1.60%, VSS 1.74% (estimate) | sign-off, run r08 |
+| Port skew | 50 ps at the port registers | 40.2 ps at SS | sign-off, run r08 |
+| Clock-pin slew | 60 ps at TT | 40.5 ps | sign-off, run r08 |
+| Slew, capacitance, fanout | Liberty and SDC limits | none over at SS, TT or FF | sign-off, run r08 |
+| Power | | 138.2 mW at the workload (estimate) | sign-off, run r08 |
+| DRC, LVS, routing | clean | 0 markers, LVS clean, 0 router markers | sign-off, run r08 |
+| Crossings | every crossing listed with its scheme | all 3,453 listed | sign-off, run r08 |
+| Reset to known outputs | no control output unknown | 0 of 8 unknown | four-state simulation, run r08 |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.0% branches | sign-off, run r08 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 (100%), 17 of 20 (85%) | sign-off, run r08 |
 | CI | 20 minutes | 24.1 minutes (1,443 s) in a fresh clone at 6635cae with an empty HOME, run beside the sign-off command | `.ci/run` |
 
 ## Status
