@@ -640,18 +640,17 @@ The stage reports the slack before and after and lists each endpoint that still 
 the wires in memory, so the analysis writes only its list of swaps, and a second session (``flow/eco_apply.tcl``)
 applies them to the router's database and writes ``5_route.odb``, which the finishing step reads. A database written
 after extraction had lost the router's patches: in run r06 it gave the sign-off 43,264 routing markers, where the
-router's own output was clean. The stage inserts no cell.
+router's own output was clean. The stage inserts no cell, since a delay cell needs its nets routed again. On run r08's routed database a repair
+of hold in ``shift`` with 65 delay cells (``flow/eco_shift.tcl`` at commit 0b223fa) was tried as a further stage
+with incremental global and detailed routing. Each detailed route passed over the whole die (about 20 minutes for
+its first pass at eight threads), and each of three tries stopped with DRT-1231, a pin without an access point, on
+the scan enable pin of a flip-flop that it had not been given. The stage is not part of the flow.
 
-Hold in ``shift`` gets a stage of its own on the routed database, ``make eco-shift`` (``flow/eco_shift.tcl``). The
-APB inputs in ``shift`` count from the ``clk`` register nearest the mean clock arrival, which the shift constraints
-choose in each session. Sign-off loads one corner at a time. The flow's sessions load both, and there the register
-nearest both means is another one: on run r08's database it clocked 58 ps later at SS than sign-off's, so the
-shift-hold stage after the tree repaired against a reference that sign-off does not use, and run r08 missed hold in
-``shift`` by 38.0 ps at SS. The stage therefore loads the ``shift`` constraints at the fast corner alone, where its
-reference is sign-off's, over the wires that the timing ECO extracted. It repairs hold on the ``pclk`` registers'
-paths with delay cells to 25 ps, since its extraction read hold 10.4 ps better than sign-off's on the same paths.
-The new cells are legalized a site clear of their neighbours with every other cell held in place, and the nets of
-the new cells and of their row neighbours are routed again by incremental global and detailed routing. A detailed
-route without the neighbours' nets stopped with DRT-1231 (a pin without an access point) on a neighbour's scan
-enable pin.
+The APB inputs in ``shift`` count from the ``clk`` register nearest the mean clock arrival, which the shift
+constraints choose in each session. Sign-off loads one corner at a time, while the flow's sessions load both, and
+there the register nearest both means is another one. On run r08's routed database it clocked 58 ps later at SS
+than sign-off's, and a two-corner session read +20.7 ps of hold on ``apb_addr[2]`` into
+``u_apb_regs.req_addr[0]`` where sign-off read -38.0 ps. Loaded at the fast corner alone, the session took
+sign-off's register and read -23.7 ps against sign-off's -34.1 ps, the rest being the difference between the two
+extractions' clock arrivals.
 

@@ -30,7 +30,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 	WORK_HOME=$(FLOW_WORK) VERILOG_FILES="$(FLOW_RTL)"
 FLOW_STAGE = $(FLOW_PROJECT)/flow/stage.sh $(FLOW_STAMPS) $(FLOW_CONFIG)
 
-.PHONY: synth floorplan gplace place cts shift-hold route eco eco-shift final flow-ci floorplan-check clock-report
+.PHONY: synth floorplan gplace place cts shift-hold route eco final flow-ci floorplan-check clock-report
 
 # Run a stage when its stamp, the hash of its inputs, differs
 synth:
@@ -74,15 +74,8 @@ eco: route
 		$(FLOW_PROJECT)/flow/eco_apply.tcl -- \
 		$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 
-# Repair the hold of the pclk registers' paths in shift mode on the routed wires, with new cells routed again
-eco-shift: eco
-	@$(FLOW_STAGE) eco-shift eco $(FLOW_RESULTS)/5_5_eco_shift.odb Routing $(FLOW_PROJECT)/flow/eco_shift.tcl \
-		$(FLOW_PROJECT)/constraints/shift.sdc -- \
-		$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_shift.tcl \
-		RUN_LOG_NAME_STEM=5_5_eco_shift run
-
-final: eco-shift
-	@$(FLOW_STAGE) final eco-shift $(FLOW_RESULTS)/6_final.gds Finishing $(FLOW_PROJECT)/flow/final.tcl -- \
+final: eco
+	@$(FLOW_STAGE) final eco $(FLOW_RESULTS)/6_final.gds Finishing $(FLOW_PROJECT)/flow/final.tcl -- \
 		$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-finish do-gds
 
 flow-ci: gplace

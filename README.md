@@ -41,21 +41,22 @@ Figures come from run r08 (`runs/r08_slew_shift.rst`), which ran as `make signof
 
 ## Status
 
-Closed in run r07, each at its cause (`runs/r07_closure.rst`): hold in `shift`, by a stage after the clock tree
-that repairs the `pclk` registers' paths under the `shift` constraints (-23.6 ps in r06, +4.1 ps at SS and +2.9 ps
-at FF now), and the crossing of the request data into `scan_out[9]`, by a static entry for every chain end on an APB
-register. Closed in run r06 and held in r07: setup, hold in `func` and `bist`, the chain links in `shift`, the
-buffer trees of `scan_mode` and `bist_mode`, `scan_en` timed in `shift`, port skew, clock slew, IR drop, the `rtl`
-check, DRC, LVS and routing. The outline is held at the frozen die. The general survivor of the mutants,
-`u_dct_col.read_enable[3]` held at 1, is caught by a check in the DCT bank model that no word is read twice without
-a write in between (`tb/README.rst`).
+Closed in run r08 (`runs/r08_slew_shift.rst`): slew, by a limit of 32 loads a net in the flow's constraints, which
+splits long nets before the clock tree, and by SLVT drivers for the last nets over the limit in the timing ECO (73
+pins over 0.32 ns in r07, none in r08). Held in r08 from runs r06 and r07: setup, hold in `func` and `bist`, the
+chain links in `shift`, the buffer trees of `scan_mode` and `bist_mode`, `scan_en` timed in `shift`, port skew,
+clock slew, IR drop, crossings, the `rtl` check, DRC, LVS and routing. The outline is held at the frozen die. The
+general survivor of the mutants, `u_dct_col.read_enable[3]` held at 1, is caught by a check in the DCT bank model
+that no word is read twice without a write in between (`tb/README.rst`).
 
 Open, in `signoff/pending`:
 
-- Slew: 73 pins are up to 0.425 ns against 0.32 at SS. 64 of them are loads of one BUFx5 net of the `bist_en` tree
-  with 77 loads, whose routed wires add 167 ps that the placement estimate did not show. Repair 15% inside the limit
-  (r07), SLVT drivers (analysis) and new buffers rerouted in the ECO stage (detailed routing did not converge) have
-  not closed it. A fanout limit in the flow's constraints, from placement on, is the next step.
+- Hold in `shift`: -38.0 ps at SS and -34.1 ps at FF in run r08, on APB inputs into the `pclk` registers (4
+  endpoints at SS, 26 at FF). The inputs count from the `clk` register nearest the mean clock arrival, which the
+  shift constraints choose in each session. The flow's sessions load both corners and so choose another register
+  than sign-off, which loads one, and the shift-hold stage after the tree repaired against it. A repair on the
+  routed database with 65 delay cells routed again stopped three times in detailed routing with DRT-1231. The
+  next run repairs in the shift-hold stage at the fast corner alone, where the reference is sign-off's.
 
 Not in the sign-off, and open:
 
@@ -65,6 +66,8 @@ Not in the sign-off, and open:
 - The hand-off models give each output one clock-to-output arc, from its latest path, so they show the earliest
   change of `s_axis_tready` 55 ps and of `m_axis_tvalid` 50 ps too late at SS (`runs/abstract_r07.rst`). Time the
   hold of the registers that capture the block's outputs flat.
+- The integration notes (`doc/integration.rst`), the test guide (`doc/test.rst`) and the abstract comparison give
+  the figures of run r07.
 
 ## Hand-off
 
@@ -72,13 +75,15 @@ Not in the sign-off, and open:
 macros as instances, the LEF abstract, Liberty timing models of `func` and `shift` at SS and FF (one corner and mode
 a session), the final netlist, SPEF at both corners, the SDC of each mode and the scan chain description.
 `make handoff-views FLOW_RESULTS=DIR` builds them from a results folder without running the flow. The LEF and Liberty
-views of run r07 are committed in `views/`, and the sign-off holds them equal to the rebuilt ones (`rebuilt`). The
+views of run r08 are committed in `views/`, and the sign-off holds them equal to the rebuilt ones (`rebuilt`). The
 integration notes (`doc/integration.rst`) and the test guide (`doc/test.rst`) go with them.
 
 ## Release
 
-Release 1.0 is not declared: the block is not signed off on slew. The views of run r07 are committed in `views/`
-and pass `rebuilt` against that run, and the BIST run and the scan shift pass on its final netlist.
+Release 1.0 is not declared: the block is not signed off on hold in `shift`. The views of run r08 are committed in
+`views/`. Run r08's sign-off compared them against run r07's, so `rebuilt` was run again alone
+(`signoff run --only rebuilt`) against r08's own `build/handoff/`, and passed. The BIST run and the scan shift pass
+on r08's final netlist.
 
 ## Using the repository
 
