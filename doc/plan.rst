@@ -599,10 +599,18 @@ registers arrived 57 ps after the mean of the ``clk`` registers in ``shift`` at 
 APB inputs into them. The flow cannot see such paths, because its constraints clock the ``pclk`` registers from
 ``pclk`` alone, and a port's input delay with a reference pin cannot be replaced in the same session. After the tree,
 ``make shift-hold`` (``flow/shift_hold.tcl``) therefore loads the ``shift`` constraints in a session of its own and
-repairs hold on every path into, out of or between the ``pclk`` registers, with the flow's margin of 15 ps. Paths
-between ``clk`` registers are left to the functional repair, which times them with the same clock. In run r07 the
-stage found 55 endpoints under the margin, the worst at -71.8 ps, and inserted 90 hold buffers. It writes the
-database back in place of the tree's, where global routing reads it.
+repairs hold on every path into, out of or between the ``pclk`` registers. Paths between ``clk`` registers are left
+to the functional repair, which times them with the same clock. In run r07 the stage found 55 endpoints under its
+15 ps margin, the worst at -71.8 ps, and inserted 90 hold buffers. It writes the database back in place of the
+tree's, where global routing reads it.
+
+The stage loads the fast corner alone. The APB inputs in ``shift`` count from the ``clk`` register nearest the mean
+clock arrival, and a session with both corners loaded takes the register nearest both means, which on run r08's
+routed database clocked 58 ps later at SS than the one that sign-off takes a corner at a time. Repaired against it,
+run r08 missed hold in ``shift`` by 38.0 ps at SS (Timing ECO). The stage's margin is 30 ps (``SHIFT_HOLD_MARGIN``),
+over the 10.4 ps by which the flow's extraction read that hold better than sign-off's on r08's routed database. On
+r08's tree the stage so loaded found 117 endpoints under the margin, the worst at -33.4 ps, and inserted 128 hold
+buffers.
 
 Electrical repair
 ~~~~~~~~~~~~~~~~~

@@ -56,6 +56,9 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/macro_clock.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
+# The shift-mode hold stage repairs at the fast corner alone. Its extraction read that hold 10.4 ps better than
+# sign-off's on run r08's routed database, and the margin also covers the step from the placement estimate.
+export SHIFT_HOLD_MARGIN = 30
 
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl

@@ -7,6 +7,12 @@
 # delay with a reference pin cannot be replaced.
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
+
+# Load the fast corner alone. The APB inputs count from the clk register nearest the mean clock arrival, and with
+# both corners loaded that is the register nearest both means, which on run r08's routed database clocked 58 ps
+# later at SS than the one that sign-off takes a corner at a time. Repaired against it, r08 missed hold in shift by
+# 38.0 ps at SS. The delay added at the fast corner grows at the slow one.
+set ::env(CORNERS) fast
 set constraints [open $::env(RESULTS_DIR)/4_2_shift.sdc w]
 puts $constraints "source [file join $::env(PROJECT_DIR) constraints shift.sdc]"
 close $constraints
@@ -57,8 +63,8 @@ puts "Shift hold before repair:"
 report_worst_slack -min -digits 2
 report_tns -min -digits 2
 
-# Repair hold with the flow's margin
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Repair hold with the stage's own margin
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 global_connect
