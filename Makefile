@@ -22,7 +22,7 @@ cases:
 
 # Unit tests of single units
 unit:
-	$(MAKE) -C tests/unit all
+	$(MAKE) -C tests/unit all FLOW_HOME=$(FLOW_HOME)
 
 # Top-level bench through the sign-off command
 bench:
