@@ -171,10 +171,19 @@ router finds no access point on that one SE pin was not found: the new cells' po
 Next
 ----
 
-The shift-hold stage after the tree repairs against the two-corner reference. The next run loads the ``shift``
-constraints there at the fast corner alone, where the reference is sign-off's, and repairs to a margin that covers
-the 10.4 ps by which the flow's extraction reads this hold better than sign-off's and the change from the placement
-estimate to the routed wires.
+The shift-hold stage after the tree repaired against the two-corner reference. Since commit 7930447 it loads the
+``shift`` constraints at the fast corner alone, where the reference is sign-off's, and repairs to 30 ps, a margin
+that covers the 10.4 ps by which the flow's extraction reads this hold better than sign-off's and the step from the
+placement estimate to the routed wires. On r08's tree it then found 117 endpoints under the margin, the worst at
+-33.4 ps (-22.4 ps with both corners loaded), and inserted 128 hold buffers::
+
+    Shift hold: 81 pclk registers, 15237 clk registers
+    Shift hold before repair:
+    worst slack min -33.40
+    [INFO RSZ-0046] Found 117 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 128 hold buffers.
+    Shift hold after repair:
+    worst slack min 30.42
 
 Not checked
 -----------

@@ -14,7 +14,8 @@ SS on APB inputs, and it gave `SIGNOFF FAIL` with 26 checks passed (see Status).
 ## Targets and results
 
 Figures come from run r08 (`runs/r08_slew_shift.rst`), which ran as `make signoff` from a clean checkout of commit
-1992c97. Every macro has a typical-only timing and power view, so timing, power and IR figures are estimates.
+1992c97. The flow has changed since only in the shift-hold stage (see Status). Every macro has a typical-only timing
+and power view, so timing, power and IR figures are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -55,8 +56,10 @@ Open, in `signoff/pending`:
   endpoints at SS, 26 at FF). The inputs count from the `clk` register nearest the mean clock arrival, which the
   shift constraints choose in each session. The flow's sessions load both corners and so choose another register
   than sign-off, which loads one, and the shift-hold stage after the tree repaired against it. A repair on the
-  routed database with 65 delay cells routed again stopped three times in detailed routing with DRT-1231. The
-  next run repairs in the shift-hold stage at the fast corner alone, where the reference is sign-off's.
+  routed database with 65 delay cells routed again stopped three times in detailed routing with DRT-1231. Since
+  commit 7930447 the shift-hold stage loads the fast corner alone, where the reference is sign-off's, and repairs to
+  30 ps. On r08's tree it then found 117 endpoints under the margin, the worst at -33.4 ps, and inserted 128 hold
+  buffers. No routed run has been signed off with it yet.
 
 Not in the sign-off, and open:
 
