@@ -648,11 +648,12 @@ The stage reports the slack before and after and lists each endpoint that still 
 the wires in memory, so the analysis writes only its list of swaps, and a second session (``flow/eco_apply.tcl``)
 applies them to the router's database and writes ``5_route.odb``, which the finishing step reads. A database written
 after extraction had lost the router's patches: in run r06 it gave the sign-off 43,264 routing markers, where the
-router's own output was clean. The stage inserts no cell, since a delay cell needs its nets routed again. On run r08's routed database a repair
-of hold in ``shift`` with 65 delay cells (``flow/eco_shift.tcl`` at commit 0b223fa) was tried as a further stage
-with incremental global and detailed routing. Each detailed route passed over the whole die (about 20 minutes for
-its first pass at eight threads), and each of three tries stopped with DRT-1231, a pin without an access point, on
-the scan enable pin of a flip-flop that it had not been given. The stage is not part of the flow.
+router's own output was clean. The stage inserts no cell, since a delay cell needs its nets routed again. On run
+r08's routed database a repair of hold in ``shift`` with 65 delay cells (``flow/eco_shift.tcl`` at commit 0b223fa)
+was tried as a further stage with incremental global and detailed routing. Each detailed route passed over the whole
+die (about 20 minutes for its first pass at eight threads), and each of three tries stopped with DRT-1231, a pin
+without an access point, on the scan enable pin of a flip-flop that it had not been given. The stage is not part of
+the flow.
 
 The APB inputs in ``shift`` count from the ``clk`` register nearest the mean clock arrival, which the shift
 constraints choose in each session. Sign-off loads one corner at a time, while the flow's sessions load both, and

@@ -90,11 +90,11 @@ Swapping the four delay buffers ahead of the test clock multiplexer and the mult
 the ``shift`` clock of the ``pclk`` registers, was tried in an analysis session at each corner. It brought the worst
 to -6.0 ps at SS and -23.8 ps at FF, not enough.
 
-A stage after the timing ECO (``make eco-shift``, ``flow/eco_shift.tcl``, commits 4aa4245 to 0b223fa) loaded the shift constraints at the
-fast corner alone, where the reference is sign-off's, reads the wires that the timing ECO extracted, repairs hold on
-the ``pclk`` registers' paths with delay cells, and routes the nets of every new cell again by incremental global
-and detailed routing. That session read -23.7 ps at FF where sign-off read -34.1 ps, a gap of the two extractions'
-clock arrivals, so it repaired to 25 ps.
+A stage after the timing ECO (``make eco-shift``, ``flow/eco_shift.tcl``, commits 4aa4245 to 0b223fa) loaded the
+shift constraints at the fast corner alone, where the reference is sign-off's, read the wires that the timing ECO
+extracted, repaired hold on the ``pclk`` registers' paths with delay cells, and routed the nets of every new cell
+again by incremental global and detailed routing. That session read -23.7 ps at FF where sign-off read -34.1 ps.
+The two reports differ in the clock arrivals from the ``clk`` port on, so the stage repaired to 25 ps.
 
 The stage ran on run r08's routed database in r08's clone, at eight threads. Its session found 78 endpoints under
 25 ps, the worst at -23.7 ps, and repair inserted 65 HB4xp67 delay cells (72 cells new or resized in all, 144 nets
