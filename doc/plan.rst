@@ -652,14 +652,14 @@ router's own output was clean. The stage inserts no cell, since a delay cell nee
 r08's routed database a repair of hold in ``shift`` with 65 delay cells (``flow/eco_shift.tcl`` at commit 0b223fa)
 was tried as a further stage with incremental global and detailed routing. Each detailed route passed over the whole
 die (about 20 minutes for its first pass at eight threads), and each of three tries stopped with DRT-1231, a pin
-without an access point, on the scan enable pin of a flip-flop that it had not been given. The stage is not part of
-the flow.
+without an access point, on the scan enable pin of the same flip-flop (``u_core_regs.g_wmat[3].entry[6]``). The
+stage is not part of the flow.
 
 The APB inputs in ``shift`` count from the ``clk`` register nearest the mean clock arrival, which the shift
 constraints choose in each session. Sign-off loads one corner at a time, while the flow's sessions load both, and
 there the register nearest both means is another one. On run r08's routed database it clocked 58 ps later at SS
 than sign-off's, and a two-corner session read +20.7 ps of hold on ``apb_addr[2]`` into
 ``u_apb_regs.req_addr[0]`` where sign-off read -38.0 ps. Loaded at the fast corner alone, the session took
-sign-off's register and read -23.7 ps against sign-off's -34.1 ps, the rest being the difference between the two
-extractions' clock arrivals.
+sign-off's register and read -23.7 ps against sign-off's -34.1 ps. The rest lies in the clock arrivals from the
+``clk`` port on.
 

@@ -164,8 +164,8 @@ Before and after
      - OPEN, 28 passed, slew open (second pass)
      - FAIL, 26 passed, failed slack, electrical (the slew row left in ``signoff/pending``) and rebuilt
 
-Each first pass took about 20 minutes at eight threads over the whole die, though only the new cells' nets had
-lost their wires. The stage was taken out of the flow again, so that the flow is the one that ran r08. Why the
+Each first pass took about 20 minutes at eight threads over the whole die, though only the new cells' nets (and in
+the second try their neighbours') had lost their wires. The stage was taken out of the flow again, so that the flow is the one that ran r08. Why the
 router finds no access point on that one SE pin was not found: the new cells' positions next to it were not read.
 
 Next
