@@ -190,4 +190,4 @@ Not checked
 
 The views of r08 were committed after its sign-off, which compared r07's. ``signoff run --only rebuilt`` was run
 again alone against r08's ``build/handoff/`` with r08's views in ``views/``, and passed (5 of 5). No second pass of
-the whole sign-off was run. CI was not run on this run's commits.
+the whole sign-off was run. CI (``.ci/run``) passed at commit 8383cda, after the record, in 762 s.

@@ -38,7 +38,7 @@ and power view, so timing, power and IR figures are estimates.
 | Reset to known outputs | no control output unknown | 0 of 8 unknown | four-state simulation, run r08 |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.0% branches | sign-off, run r08 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30 (100%), 17 of 20 (85%) | sign-off, run r08 |
-| CI | 20 minutes | 24.1 minutes (1,443 s) in a fresh clone at 6635cae with an empty HOME, run beside the sign-off command | `.ci/run` |
+| CI | 20 minutes | 12.7 minutes (762 s) in a fresh clone at 8383cda with an empty HOME and FLOW_HOME unset, beside the first stages of the next flow run | `.ci/run` |
 
 ## Status
 
@@ -64,8 +64,6 @@ Open, in `signoff/pending`:
 Not in the sign-off, and open:
 
 - Three mutants of the control set survive, each argued equivalent in `tb/README.rst`.
-- CI took 24.1 minutes against the aim of 20. That run shared the machine with the sign-off command, and it has not
-  been timed alone on the last commit.
 - The hand-off models give each output one clock-to-output arc, from its latest path, so they show the earliest
   change of `s_axis_tready` 55 ps and of `m_axis_tvalid` 50 ps too late at SS (`runs/abstract_r07.rst`). Time the
   hold of the registers that capture the block's outputs flat.
