@@ -38,7 +38,7 @@ and power view, so timing, power and IR figures are estimates.
 | Reset to known outputs | no control output unknown | 0 of 8 unknown | four-state simulation, run r08 |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.0% branches | sign-off, run r08 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30 (100%), 17 of 20 (85%) | sign-off, run r08 |
-| CI | 20 minutes | 12.7 minutes (762 s) in a fresh clone at 8383cda with an empty HOME and FLOW_HOME unset, beside the first stages of the next flow run | `.ci/run` |
+| CI | 20 minutes | 12.7 minutes (762 s) in a fresh clone at 8383cda with an empty HOME and FLOW_HOME unset, beside a flow run's synthesis and placement | `.ci/run` |
 
 ## Status
 
