@@ -107,3 +107,14 @@ without fill, tap or decap. A record of each run that decided something sits bes
      - 0
      - 0
      - ``r08_slew_shift.rst``
+   * - r09
+     - 7930447
+     - GDS and full sign-off
+     - 86,164 with taps
+     - 12,985
+     - +8.3 (sign-off)
+     - 0 (sign-off)
+     - +5.7 (FF), +11.3 (shift, SS), +5.7 (shift, FF)
+     - 0
+     - 0
+     - ``r09_shift_reference.rst``

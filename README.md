@@ -8,8 +8,9 @@ memory BIST and 16 scan chains, configured over APB.
 
 ![Routed block, run r08: macros dark, registers coloured by unit, other cells grey](doc/layout.png)
 
-The design is **not signed off**. Run r08 closed slew, but the sign-off found hold in `shift` missed by 38.0 ps at
-SS on APB inputs, and it gave `SIGNOFF FAIL` with 26 checks passed (see Status).
+The design is **not signed off**. Run r08 closed slew but missed hold in `shift` by 38.0 ps at SS on APB inputs.
+Run r09 closed that hold (+11.3 ps at SS, +5.7 ps at FF) but left 7 pins up to 0.3241 ns of slew at FF against 0.32
+(`runs/r09_shift_reference.rst`). Both gave `SIGNOFF FAIL` with 26 checks passed (see Status).
 
 ## Targets and results
 
@@ -52,14 +53,13 @@ that no word is read twice without a write in between (`tb/README.rst`).
 
 Open, in `signoff/pending`:
 
-- Hold in `shift`: -38.0 ps at SS and -34.1 ps at FF in run r08, on APB inputs into the `pclk` registers (4
-  endpoints at SS, 26 at FF). The inputs count from the `clk` register nearest the mean clock arrival, which the
-  shift constraints choose in each session. The flow's sessions load both corners and so choose another register
-  than sign-off, which loads one, and the shift-hold stage after the tree repaired against it. A repair on the
-  routed database with 65 delay cells routed again stopped three times in detailed routing with DRT-1231. Since
-  commit 7930447 the shift-hold stage loads the fast corner alone, where the reference is sign-off's, and repairs to
-  30 ps. On r08's tree it then found 117 endpoints under the margin, the worst at -33.4 ps, and inserted 128 hold
-  buffers. No routed run has been signed off with it yet.
+- Slew: 7 pins up to 0.3241 ns against 0.32 at FF in run r09, on B2 inputs that the timing ECO's SLVT swap left at
+  about 310 ps in its own analysis. Run r08 had none over.
+
+Closed in run r09: hold in `shift`, missed in r08 by 38.0 ps at SS on APB inputs into the `pclk` registers. The
+inputs count from the `clk` register nearest the mean clock arrival, and the flow's two-corner sessions chose
+another register than sign-off. The shift-hold stage now loads the fast corner alone and repairs to 30 ps. A repair
+on the routed database with 65 delay cells routed again had stopped three times with DRT-1231 on r08's database.
 
 Not in the sign-off, and open:
 
@@ -81,7 +81,7 @@ integration notes (`doc/integration.rst`) and the test guide (`doc/test.rst`) go
 
 ## Release
 
-Release 1.0 is not declared: the block is not signed off on hold in `shift`. The views of run r08 are committed in
+Release 1.0 is not declared: the block is not signed off (slew at FF in run r09). The views of run r08 are committed in
 `views/`. Run r08's sign-off still found run r07's views there, so `rebuilt` was run again alone
 (`signoff run --only rebuilt`) with r08's views against r08's own `build/handoff/`, and passed. The BIST run and the scan shift pass
 on r08's final netlist.
