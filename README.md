@@ -81,10 +81,10 @@ integration notes (`doc/integration.rst`) and the test guide (`doc/test.rst`) go
 
 ## Release
 
-Release 1.0 is not declared: the block is not signed off (slew at FF in run r09). The views of run r08 are committed in
-`views/`. Run r08's sign-off still found run r07's views there, so `rebuilt` was run again alone
-(`signoff run --only rebuilt`) with r08's views against r08's own `build/handoff/`, and passed. The BIST run and the scan shift pass
-on r08's final netlist.
+Release 1.0 is not declared: the block is not signed off (slew at FF in run r09). The views of run r08 are committed
+in `views/`. Run r08's sign-off still found run r07's views there, so `rebuilt` was run again alone (`signoff run
+--only rebuilt`) with r08's views against r08's own `build/handoff/`, and passed. The BIST run and the scan shift
+pass on r08's final netlist.
 
 ## Using the repository
 
