@@ -623,6 +623,18 @@ the wrapper's BIST multiplexers: in run r07 the repair left a BUFx5 driving 77 A
 which the placement and global-route estimates did not show. Split before the tree, no such net reaches routing.
 The cost seen at placement was 507 buffers on 79,147 instances.
 
+The repair after global route works 35% inside the slew limit (``ROUTE_SLEW_MARGIN`` in ``flow/flow.mk``, passed to
+the route stage alone, so that the stages before routing keep their results). In run r09, sign-off at FF found 7 pins
+over 320 ps, up to 324.1 ps, all loads of one BUFx5 net (``net12220``, 22 loads, 112 um of wire, 78 um of it on M3)
+that the global-route estimate had put at 269 ps, inside the 15% margin. On r09's routed database the ratio of
+sign-off's FF slew to the global-route estimate, over the 150 pins above 200 ps, ran from 1.04 to 1.35 (median
+1.20); an estimate held to 208 ps stays under 320 ps at 1.35. The ratio comes from the wire resistance: the flow's
+estimate takes the kit's per-layer resistance, and that net's extracted resistance was 5.9 kOhm. A global-route
+trial on r09's clock tree database with the 35% margin found 370 slew violations and inserted 430 buffers in 227
+nets; the estimate at the loads of ``net12220`` fell under 150 ps, and the highest estimate left on an internal pin
+was 234.8 ps.
+The timing ECO's slew step cannot mend such a net, since its driver is SLVT already.
+
 Timing ECO
 ~~~~~~~~~~
 

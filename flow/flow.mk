@@ -64,9 +64,15 @@ shift-hold: cts
 		$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=$(FLOW_PROJECT)/flow/shift_hold.tcl \
 		RUN_LOG_NAME_STEM=4_2_shift_hold run
 
+# The repair after global route works 35% inside the slew limit, against 15% before routing. On run r09's routed
+# database sign-off's extraction at FF gave up to 1.35 times the global-route estimate of slew (median 1.20) on the
+# 150 pins over 200 ps, and a net estimated at 269 ps, inside 15%, reached 324 ps on 7 pins. An estimate held to
+# 208 ps stays under 320 ps at that ratio. The value is part of the stage's command, so the stage hash sees it.
+ROUTE_SLEW_MARGIN := 35
+
 route: shift-hold
 	@$(FLOW_STAGE) route shift-hold $(FLOW_RESULTS)/5_route.odb Routing -- \
-		$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-route
+		$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) do-route
 
 # Repair the last timing misses on the routed wires by swaps that keep the wires
 eco: route
