@@ -51,10 +51,11 @@ clock slew, IR drop, crossings, the `rtl` check, DRC, LVS and routing. The outli
 general survivor of the mutants, `u_dct_col.read_enable[3]` held at 1, is caught by a check in the DCT bank model
 that no word is read twice without a write in between (`tb/README.rst`).
 
-Open, in `signoff/pending`:
+Open, and no longer in `signoff/pending`, since the flow now carries a fix that no finished run has judged yet:
 
-- Slew: 7 pins up to 0.3241 ns against 0.32 at FF in run r09, on B2 inputs that the timing ECO's SLVT swap left at
-  about 310 ps in its own analysis. Run r08 had none over.
+- Slew: 7 pins up to 0.3241 ns against 0.32 at FF in run r09, all loads of one net whose long M3 wire the
+  global-route estimate had put at 269 ps, inside the repair's 15% margin. The repair after global route now works
+  35% inside the limit (`doc/plan.rst`, Electrical repair). Run r08 had none over.
 
 Closed in run r09: hold in `shift`, missed in r08 by 38.0 ps at SS on APB inputs into the `pclk` registers. The
 inputs count from the `clk` register nearest the mean clock arrival, and the flow's two-corner sessions chose
