@@ -118,3 +118,14 @@ without fill, tap or decap. A record of each run that decided something sits bes
      - 0
      - 0
      - ``r09_shift_reference.rst``
+   * - r10
+     - f03ed3f (r09's clone, from routing on)
+     - GDS and full sign-off
+     - 86,705 with taps
+     - 13,047
+     - +6.1 (sign-off)
+     - 0 (sign-off)
+     - +5.1 (FF), +14.9 (shift, SS), +5.1 (shift, FF)
+     - 0
+     - 0
+     - ``r10_route_slew.rst``

@@ -2,16 +2,16 @@ name,figure,value
 slaney_bnr,bench_bist_cycles,5128
 slaney_bnr,bench_latency_cycles,324
 slaney_bnr,bench_mb_interval_cycles,96
-slaney_bnr,cell_area_um2,12978.6
+slaney_bnr,cell_area_um2,13047.4
 slaney_bnr,core_area_um2,56661
 slaney_bnr,die_area_um2,58456.1
 slaney_bnr,excepted_endpoints,5164
 slaney_bnr,exceptions,18
-slaney_bnr,hold_slack_ns,-0.037952
+slaney_bnr,hold_slack_ns,0.005059
 slaney_bnr,max_delays_ns,1
 slaney_bnr,period_ns,1
-slaney_bnr,power_mw,138.19
-slaney_bnr,setup_slack_ns,0.008213
+slaney_bnr,power_mw,138.215
+slaney_bnr,setup_slack_ns,0.0061
 slaney_bnr,synth_cells,71969
 slaney_bnr,timed_endpoints,116368
-slaney_bnr,wire_length_um,621938
+slaney_bnr,wire_length_um,622316
