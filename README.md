@@ -40,7 +40,7 @@ view, so timing, power and IR figures are estimates.
 | Reset to known outputs | no control output unknown | 0 of 8 unknown | four-state simulation, run r10 |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.0% branches | sign-off, run r10 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30 (100%), 17 of 20 (85%) | sign-off, run r10 |
-| CI | 20 minutes | 12.7 minutes (762 s) in a fresh clone at 8383cda with an empty HOME and FLOW_HOME unset, beside a flow run's synthesis and placement | `.ci/run` |
+| CI | 20 minutes | 13.3 minutes (799 s) in a fresh clone at 28b6a5d with an empty HOME and FLOW_HOME unset, beside a flow run's placement and clock tree | `.ci/run` |
 
 ## Status
 
