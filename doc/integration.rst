@@ -7,9 +7,9 @@ and is configured over APB. These notes give what you need to place, connect, ti
 at the ports and registers is in the Slaney-BNR interface document, and the test procedures are in the Slaney-BNR test
 guide.
 
-The figures below come from run r10, built with ``make signoff`` at commit f03ed3f. The block is not signed off: the
-sign-off passes every check but ``rebuilt``, which holds the views in ``views/`` to the ones just built (see Open
-items). Every macro has a typical-only timing and power view, so timing, power and IR figures are estimates.
+The figures below come from run r11, ``make signoff`` from a clean checkout of commit e1db34b, which signed
+the block off (``SIGNOFF PASS``). Every macro has a typical-only timing and power view, so timing, power and IR
+figures are estimates.
 
 Views
 -----
@@ -40,7 +40,7 @@ FLOW_RESULTS=FOLDER`` builds them from the flow results in FOLDER without runnin
    * - ``scan_chains.txt``
      - Scan chain description (see the test guide)
 
-The LEF and the four Liberty files of run r10 are also committed in ``views/``.
+The LEF and the four Liberty files of run r11 are also committed in ``views/``.
 
 Each timing model is written in an OpenROAD session of its own corner and mode, from the mode's constraints without
 input drivers and output loads. With both corners loaded the fast model would take the slow clock-to-output, every
@@ -48,7 +48,7 @@ arc would count the driver of the clock port, and each output arc would count it
 OCV derate. They include the block's clock tree, which each model also gives as the clock tree paths of its clock
 pins:
 
-.. list-table:: Clock tree paths of the models, run r10 (ps, rising edge)
+.. list-table:: Clock tree paths of the models, run r11 (ps, rising edge)
    :header-rows: 1
 
    * - Model
@@ -82,12 +82,13 @@ In ``shift`` the APB registers take ``clk`` through the test clock multiplexer, 
 level that balances them with the other registers, so the ``shift`` models give the same ``clk`` paths as ``func``.
 
 The run record "Abstract against block timing at the ports, run r10" compares the models with the block's own timing
-at every port. Setup and hold at the inputs agree exactly. The late clock-to-output agrees within 2.6 ps on the
-pixel outputs and within 10.9 ps on the others (``scan_out`` at FF), where the model leaves out the delay of the
-wire to the pin. Each output has one clock-to-output arc, though, taken from its latest path, so the models show the
-earliest change of an output too late: by 121 ps on ``s_axis_tready``, 62 ps on ``m_axis_tvalid`` and up to 28 ps on
-the others at SS. Time the hold of the registers that capture the block's outputs flat, from the netlist and the
-SPEF, or allow that much. The models also carry no OCV of the block's own clock tree, so sign off the top flat.
+at every port. Run r11 built the same netlist, parasitics and models as run r10. Setup and hold at the inputs agree
+exactly. The late clock-to-output agrees within 2.6 ps on the pixel outputs and within 10.9 ps on the others
+(``scan_out`` at FF), where the model leaves out the delay of the wire to the pin. Each output has one clock-to-output
+arc, though, taken from its latest path, so the models show the earliest change of an output too late: by 121 ps on
+``s_axis_tready``, 62 ps on ``m_axis_tvalid`` and up to 28 ps on the others at SS. Time the hold of the registers that
+capture the block's outputs flat, from the netlist and the SPEF, or allow that much. The models also carry no OCV of
+the block's own clock tree, so sign off the top flat.
 
 Placement and pins
 ------------------
@@ -100,7 +101,7 @@ M5, those on the west edge on M4.
 
 .. Pin tables begin
 
-Written by ``scripts/lef_pins.py`` from ``slaney_bnr.lef`` of run r10. The block is 418.77 x 139.59 um. Coordinates
+Written by ``scripts/lef_pins.py`` from ``slaney_bnr.lef`` of run r11. The block is 418.77 x 139.59 um. Coordinates
 are pin centres in um from its lower left corner, and each edge lists its pins west to east or north to south.
 
 .. csv-table:: North edge, 38 pins
@@ -337,17 +338,17 @@ are pin centres in um from its lower left corner, and each edge lists its pins w
 Keep-outs
 ~~~~~~~~~
 
-The LEF of run r10 obstructs M1 to M9 from x = 0 to 415.53 um over the whole height, so route no top-level wire
+The LEF of run r11 obstructs M1 to M9 from x = 0 to 415.53 um over the whole height, so route no top-level wire
 across the block. The last 3.24 um at the east edge is the core margin and holds no shape of the block. Signals
 inside the block use M1 to M7, and M8 and M9 carry its power grid. Inside the block every macro has a 1 um halo, and
-soft placement blockages close the mouths of the three line-buffer channels (floorplan check of run r10), so none of
+soft placement blockages close the mouths of the three line-buffer channels (floorplan check of run r11), so none of
 these constrain the top.
 
 Port budgets
 ------------
 
 The block was signed off with these external delays. Each counts from the mean clock arrival over the block's
-registers, not from the clock pin. In run r10, with a BUFx2_ASAP7_75t_R driving each clock pin, that mean was 476 ps
+registers, not from the clock pin. In run r11, with a BUFx2_ASAP7_75t_R driving each clock pin, that mean was 476 ps
 after the edge at ``clk`` and 162 ps after the edge at ``pclk`` at SS, and 277 and 87 ps at FF. The block's 116
 ``clk`` port registers lie within 39.8 ps of the mean at SS, against the sign-off's limit of 50 ps. Balance the
 clocks of the registers that face the block to those arrivals. The delays of the pixel and APB ports are the
@@ -487,16 +488,16 @@ Power
 -----
 
 The block's supply pins are its M9 straps, 1.6 um wide, VDD and VSS side by side and each net at a pitch of 5.4 um
-across the whole block (76 straps a net in the LEF of run r10, listed in the pin tables above). Inside the block, M1
+across the whole block (76 straps a net in the LEF of run r11, listed in the pin tables above). Inside the block, M1
 and M2 rails run along the rows, with straps on M5 (0.12 um at 5.4 um), M6 (0.288 um at 5.4 um), M7 (0.544 um at
 10.8 um), M8 (1.6 um at 5.576 um) and M9. The register files and delay buffers have M5 to M7 straps of their own,
 and the line buffers M5 straps, joined to the macros' M4 supply pins. Connect the M9 straps to the SoC's bumps from
 above.
 
 The sign-off power analysis adds the specification's full-load power of each macro to the power that its
-typical-only Liberty view gives at the workload, and the IR analysis uses the sum. In run r10 that gave:
+typical-only Liberty view gives at the workload, and the IR analysis uses the sum. In run r11 that gave:
 
-.. list-table:: Macro power, run r10 (estimate)
+.. list-table:: Macro power, run r11 (estimate)
    :header-rows: 1
 
    * - Macro
@@ -522,11 +523,11 @@ typical-only Liberty view gives at the workload, and the IR analysis uses the su
 
 These are estimates, since the kit gives the macros only typical views without real power data.
 
-The sign-off power analysis of run r10 measured 138.2 mW on the workload run of the bench (mode ``func``, typical
+The sign-off power analysis of run r11 measured 138.2 mW on the workload run of the bench (mode ``func``, typical
 corner, 25.1 us of activity simulated on the final netlist without cell delays, extracted parasitics). This is an
 estimate, because its macro share is the sum above, and glitch power is left out:
 
-.. list-table:: Power at the workload, run r10 (estimate)
+.. list-table:: Power at the workload, run r11 (estimate)
    :header-rows: 1
 
    * - Part
@@ -542,7 +543,7 @@ estimate, because its macro share is the sum above, and glitch power is left out
    * - Total (of which leakage 2.1 mW)
      - 138.2 mW
 
-The block's own static IR drop in run r10 was 1.60% (11.2 mV) on VDD and 1.74% (12.2 mV) on VSS, both at the clock
+The block's own static IR drop in run r11 was 1.60% (11.2 mV) on VDD and 1.74% (12.2 mV) on VSS, both at the clock
 buffer of ``u_dct_bank2`` near x = 130.0 um, y = 136.2 um. That is within the specification's 3%, which the block
 and the SoC grid share. It is an estimate, for the same reason as the power.
 
@@ -555,29 +556,24 @@ every 43.2 um in both directions on the block's M9 straps (VDD at x = 9.24 + 43.
 rows at y = 25.5, 68.7 and 111.9 um), each a 16 um pad joined to its strap at three points 6 um apart. That is 30
 VDD and 27 VSS bumps. Your bumps, package and any grid above M9 must deliver each rail at those points from the
 chip's budget beyond the block's 3%, because the drops add. At full load the block draws about 197 mA a rail
-(138.2 mW at 0.7 V, run r10's sign-off power), about 6.6 mA a VDD bump on average. The grid is derived in the plan
+(138.2 mW at 0.7 V, run r11's sign-off power), about 6.6 mA a VDD bump on average. The grid is derived in the plan
 (Power grid).
 
 Open items
 ----------
 
-Run r10 is not signed off. Its sign-off fails on one check, ``rebuilt``, the first row below, and passes every
-other, among them setup and hold in every mode and corner (worst setup +6.1 ps at SS, worst hold +5.1 ps at FF),
-slew (worst 0.299 ns at SS against 0.32 ns), port skew, clock slew, static IR drop, routing, DRC, LVS and the bench
-on RTL and on both netlists. The project's own checks (floorplan, SLVT share, scan shift through all 16 chains,
-four-state reset, clock report) passed too. The last two rows below do not fail the sign-off.
+Run r11 passed every check of the sign-off, among them setup and hold in every mode and corner (worst setup +6.1 ps
+at SS, worst hold +5.1 ps at FF), slew (worst 0.299 ns at SS against 0.32 ns), port skew, clock slew, static IR drop,
+routing, DRC, LVS, the committed views and the bench on RTL and on both netlists. The project's own checks
+(floorplan, SLVT share, scan shift through all 16 chains, four-state reset, clock report) passed too. The rows below
+do not fail the sign-off.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (run r10)
+     - Figure (run r11)
      - What it means for you
-   * - Committed views (``rebuilt``)
-     - The checkout that run r10 built from held the views of run r08 in ``views/``, whose four Liberty files
-       differ from the models that run r10 built in 437 to 467 entries each. The LEF is equal.
-     - The views now committed in ``views/`` are the files that run r10 built (same SHA-256), but ``rebuilt`` has
-       not been run on them. Use them, or the models that ``make handoff`` builds.
    * - Control mutants
      - 17 of 20 caught (85%, at least 70% required), so the check passes. The three survivors are argued
        equivalent in ``tb/README.rst``.

@@ -36,7 +36,7 @@ Run length
 ~~~~~~~~~~
 
 A run takes exactly 5,128 core cycles, as BIST_CYCLES reads after it (the bench's ``FIGURE bist_cycles 5128`` in
-the ``test=bist`` run of the r10 sign-off). From the rising edge of ``bist_start`` on the pin to the rise of
+the ``test=bist`` run of the r11 sign-off). From the rising edge of ``bist_start`` on the pin to the rise of
 ``bist_done`` the bench counted 5,131 cycles, since the pin is registered and its edge detected first. At 1.0 GHz a
 run takes 5.1 us, against the specification's limit of 25,000 cycles.
 
@@ -150,7 +150,7 @@ Gate-level evidence
 
 The sign-off command's ``gatesim`` check runs every bench run on the synthesized netlist and on the final netlist of
 the routed block, each from three random starts (memories and uninitialized state filled at random) and from all
-ones, with cells from Liberty and no delays. In the r10 sign-off these runs passed on the final netlist:
+ones, with cells from Liberty and no delays. In the r11 sign-off these runs passed on the final netlist:
 
 .. list-table::
    :header-rows: 1
@@ -178,13 +178,13 @@ Scan
 Chains
 ~~~~~~
 
-In run r10, 15,290 SDFH scan flip-flops stand on the 16 chains, 955 or 956 to a chain. The other ten flip-flops are
+In run r11, 15,290 SDFH scan flip-flops stand on the 16 chains, 955 or 956 to a chain. The other ten flip-flops are
 plain flip-flops of the synchronizers: the two reset synchronizers, which are asynchronous, the synchronizer of the
 core-in-reset flag, and the request and acknowledge synchronizers of the register handshake. The chains are stitched
 by placement on the placed database. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The SDFH cells have only a
 QN output, so every stage inverts, and a chain of odd length gives the complement of its input.
 
-.. list-table:: Chains of run r10
+.. list-table:: Chains of run r11
    :header-rows: 1
 
    * - Chain
@@ -290,7 +290,7 @@ QN output, so every stage inverts, and a chain of odd length gives the complemen
      - ``u_dct_col.odd_106[2][3]$_DFF_P_``
      - none
 
-Each chain takes its ``clk`` flip-flops first and its ``pclk`` flip-flops last. In run r10 only chains 8 and 9
+Each chain takes its ``clk`` flip-flops first and its ``pclk`` flip-flops last. In run r11 only chains 8 and 9
 reach the ``pclk`` flip-flops, the last 29 of chain 8 and the last 46 of chain 9. Ahead of the first of them a
 lock-up latch (DLLx1) holds the bit for half a cycle, so the chain shifts correctly whichever tree the clock reaches
 first. The latch adds no shift cycle and is not listed in the chain description.
@@ -383,7 +383,7 @@ polarity. You can also give it the hand-off netlist and chain description::
     tests/scan/run.sh build/slaney_bnr/results/asap7/slaney_bnr/base/6_final.odb build/scan
     tests/scan/run.sh --netlist build/handoff/slaney_bnr.v build/handoff/scan_chains.txt build/scan-handoff
 
-On the final database of run r10 every chain passed (check ``scan-shift`` of ``make signoff``)::
+On the final database of run r11 every chain passed (check ``scan-shift`` of ``make signoff``)::
 
     PASS  chain  0:  955 flip-flops, inverted, 513 bits
     PASS  chain  1:  956 flip-flops,     same, 512 bits
@@ -391,6 +391,6 @@ On the final database of run r10 every chain passed (check ``scan-shift`` of ``m
     SCAN SHIFT PASS (0 of 16 chains failed)
 
 This test checks shift only, without delays. No ATPG patterns are generated, and capture is not simulated. The
-timing of the shift is covered by static timing of mode ``shift``, which passed in the r10 sign-off with a worst
+timing of the shift is covered by static timing of mode ``shift``, which passed in the r11 sign-off with a worst
 setup slack of +582 ps at SS, on a path from ``scan_en``, and a worst hold slack of +14.9 ps at SS and +5.1 ps at
 FF.

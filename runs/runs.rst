@@ -129,3 +129,14 @@ without fill, tap or decap. A record of each run that decided something sits bes
      - 0
      - 0
      - ``r10_route_slew.rst``
+   * - r11
+     - e1db34b (clean checkout)
+     - GDS, full sign-off and release run, ``SIGNOFF PASS``
+     - 86,705 with taps
+     - 13,047
+     - +6.1 (sign-off)
+     - 0 (sign-off)
+     - +5.1 (FF), +14.9 (shift, SS), +5.1 (shift, FF)
+     - 0
+     - 0
+     - ``r11_release.rst``

@@ -6,65 +6,61 @@ DCT coefficients, filters every 8x8 block edge with a strength chosen from that 
 returns the filtered pictures on a second AXI4-Stream. It is one flat ASAP7 block at 1.0 GHz with 16 SRAM macros,
 memory BIST and 16 scan chains, configured over APB.
 
-![Routed block, run r10: macros dark, registers coloured by unit, other cells grey](doc/layout.png)
+![Routed block, run r10, whose layout run r11 repeated: macros dark, registers coloured by unit, other cells grey](doc/layout.png)
 
-The design is **not signed off** yet. Run r10 passed every check of the sign-off but `rebuilt`, which failed
-because its checkout held the previous run's views (`runs/r10_route_slew.rst`). Its views are now committed, and run
-r11, `make signoff` from a clean checkout of e1db34b, has not finished (see Status).
+The design is **signed off**. Run r11, `make signoff` from a clean checkout of commit e1db34b, gave `SIGNOFF PASS`
+with every own check passing, and `signoff run --release` passed on the same build (`runs/r11_release.rst`). This
+is release 1.0 (see Release).
 
 ## Targets and results
 
-Figures come from run r10 (`runs/r10_route_slew.rst`), `make signoff` at commit f03ed3f in run r09's clone, where
-the stages up to the shift-hold stage were up to date from r09 (a clean checkout of 7930447, whose flow is the same
-up to routing) and the route stage and all after it ran again. Every macro has a typical-only timing and power
-view, so timing, power and IR figures are estimates.
+Figures come from run r11 (`runs/r11_release.rst`), `make signoff` from a clean checkout of commit e1db34b with an
+empty `build/`. Its final netlist, DEF, ECO swaps and views are equal to those of run r10 (`runs/r10_route_slew.rst`).
+Every macro has a typical-only timing and power view, so timing, power and IR figures are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS, 30 ps uncertainty, 5% OCV | +6.1 ps (estimate) | sign-off, run r10 |
-| Hold | SS, TT and FF, every mode | +5.1 ps at FF in every mode, +14.9 ps at SS (estimate) | sign-off, run r10 |
-| Throughput | one MB per 96 cycles | 96 cycles | bench `workload`, run r10 |
-| Latency | at most 336 cycles | 324 cycles | bench `workload`, run r10 |
-| Memory BIST | at most 25,000 cycles | 5,128 cycles, passing on the final netlist | bench `bist` and `gatesim`, run r10 |
-| Size | about 50,000 cells (requirements' estimate) | 71,969 cells after synthesis, 86,705 placed with taps; planned size is the frozen netlist's (`doc/plan.rst`, Size) | sign-off, run r10 |
-| Outline | frozen die 418.77 x 139.59 um | 418.77 x 139.59 um (58,456 um2), 57.5% utilization | sign-off, run r10 |
-| Scan | 16 chains within 10% | 16 chains of 955 and 956 flip-flops, all shift clean | scan shift simulation, run r10 |
-| SLVT share | at most 32% | 1.2% (1,023 of 86,705 cells) | `flow/check_design.py`, run r10 |
-| Static IR drop | at most 3% per rail | VDD 1.60%, VSS 1.74% (estimate) | sign-off, run r10 |
-| Port skew | 50 ps at the port registers | 39.8 ps at SS | sign-off, run r10 |
-| Clock-pin slew | 60 ps at TT | 39.6 ps | sign-off, run r10 |
-| Slew, capacitance, fanout | Liberty and SDC limits | none over at SS, TT or FF; worst slew 0.299 ns at SS | sign-off, run r10 |
-| Power | | 138.2 mW at the workload (estimate) | sign-off, run r10 |
-| DRC, LVS, routing | clean | 0 markers, LVS clean, 0 router markers | sign-off, run r10 |
-| Crossings | every crossing listed with its scheme | all 3,453 listed | sign-off, run r10 |
-| Reset to known outputs | no control output unknown | 0 of 8 unknown | four-state simulation, run r10 |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.0% branches | sign-off, run r10 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 (100%), 17 of 20 (85%) | sign-off, run r10 |
+| Core clock, setup | 1.0 GHz at SS, 30 ps uncertainty, 5% OCV | +6.1 ps (estimate) | sign-off, run r11 |
+| Hold | SS, TT and FF, every mode | +5.1 ps at FF in every mode, +14.9 ps at SS (estimate) | sign-off, run r11 |
+| Throughput | one MB per 96 cycles | 96 cycles | bench `workload`, run r11 |
+| Latency | at most 336 cycles | 324 cycles | bench `workload`, run r11 |
+| Memory BIST | at most 25,000 cycles | 5,128 cycles, passing on the final netlist | bench `bist` and `gatesim`, run r11 |
+| Size | about 50,000 cells (requirements' estimate) | 71,969 cells after synthesis, 86,705 placed with taps; planned size is the frozen netlist's (`doc/plan.rst`, Size) | sign-off, run r11 |
+| Outline | frozen die 418.77 x 139.59 um | 418.77 x 139.59 um (58,456 um2), 57.5% utilization | sign-off, run r11 |
+| Scan | 16 chains within 10% | 16 chains of 955 and 956 flip-flops, all shift clean | scan shift simulation, run r11 |
+| SLVT share | at most 32% | 1.2% (1,023 of 86,705 cells) | `flow/check_design.py`, run r11 |
+| Static IR drop | at most 3% per rail | VDD 1.60%, VSS 1.74% (estimate) | sign-off, run r11 |
+| Port skew | 50 ps at the port registers | 39.8 ps at SS | sign-off, run r11 |
+| Clock-pin slew | 60 ps at TT | 39.6 ps | sign-off, run r11 |
+| Slew, capacitance, fanout | Liberty and SDC limits | none over at SS, TT or FF; worst slew 0.299 ns at SS | sign-off, run r11 |
+| Power | | 138.2 mW at the workload (estimate) | sign-off, run r11 |
+| DRC, LVS, routing | clean | 0 markers, LVS clean, 0 router markers | sign-off, run r11 |
+| Crossings | every crossing listed with its scheme | all 3,453 listed | sign-off, run r11 |
+| Reset to known outputs | no control output unknown | 0 of 8 unknown | four-state simulation, run r11 |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.0% branches | sign-off, run r11 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 (100%), 17 of 20 (85%) | sign-off, run r11 |
 | CI | 20 minutes | 13.3 minutes (799 s) in a fresh clone at 28b6a5d with an empty HOME and FLOW_HOME unset, beside a flow run's placement and clock tree | `.ci/run` |
 
 ## Status
 
+Run r11 passed every check of the sign-off and the project's own checks (floorplan, SLVT share, scan shift through
+all 16 chains, four-state reset, clock report). `signoff/pending` is empty.
+
 Closed in run r10 (`runs/r10_route_slew.rst`): slew. Run r09 left 7 pins up to 0.3241 ns at FF, all loads of one net
 whose long M3 wire the global-route estimate had put at 269 ps, inside the repair's 15% margin. The repair after
-global route now works 35% inside the limit, and r10's worst slew is 0.299 ns at SS and 0.275 ns at FF. Held in
-r10 from runs r06 to r09: setup, hold in every mode (hold in `shift` was closed in r09 by repairing it at the fast
-corner alone, `runs/r09_shift_reference.rst`), the buffer trees of `scan_mode` and `bist_mode`, `scan_en` timed in
-`shift`, port skew, clock slew, IR drop, crossings, the `rtl` check, DRC, LVS and routing. The outline is held at
-the frozen die. `signoff/pending` is empty.
-
-Open:
-
-- Sign-off from a clean checkout. Run r10 failed `rebuilt` alone, on run r08's views. With r10's views committed
-  (e1db34b), `signoff run --only rebuilt` against r10's hand-off passed 5 of 5. Run r11, `make signoff` from a clean
-  checkout of e1db34b with `--record --release`, was started and has not finished.
+global route now works 35% inside the limit, and the worst slew is 0.299 ns at SS and 0.275 ns at FF. Closed in
+earlier runs and held since: setup, hold in every mode (hold in `shift` closed in run r09 by repairing it at the
+fast corner alone, `runs/r09_shift_reference.rst`), the buffer trees of `scan_mode` and `bist_mode`, `scan_en` timed
+in `shift`, port skew, clock slew, IR drop, crossings, the `rtl` check, DRC, LVS and routing. The outline is held at
+the frozen die.
 
 Not in the sign-off, and open:
 
 - Three mutants of the control set survive, each argued equivalent in `tb/README.rst`.
 - The hand-off models give each output one clock-to-output arc, from its latest path, so they show the earliest
-  change of `s_axis_tready` 121 ps and of `m_axis_tvalid` 62 ps too late at SS (`runs/abstract_r10.rst`). Both
-  outputs take their latest path from the core reset synchronizer. Time the hold of the registers that capture the
-  block's outputs flat.
+  change of `s_axis_tready` 121 ps and of `m_axis_tvalid` 62 ps too late at SS (`runs/abstract_r10.rst`, run r10,
+  whose models equal run r11's). Both outputs take their latest path from the core reset synchronizer. Time the hold
+  of the registers that capture the block's outputs flat.
 
 ## Hand-off
 
@@ -72,13 +68,16 @@ Not in the sign-off, and open:
 macros as instances, the LEF abstract, Liberty timing models of `func` and `shift` at SS and FF (one corner and mode
 a session), the final netlist, SPEF at both corners, the SDC of each mode and the scan chain description.
 `make handoff-views FLOW_RESULTS=DIR` builds them from a results folder without running the flow. The LEF and Liberty
-views of run r10 are committed in `views/`, and the sign-off holds them equal to the rebuilt ones (`rebuilt`). The
+views of run r10 are committed in `views/`, and run r11's sign-off held them equal to the ones it rebuilt (`rebuilt`). The
 integration notes (`doc/integration.rst`) and the test guide (`doc/test.rst`) go with them.
 
 ## Release
 
-Release 1.0 is not declared: the block is not signed off from a clean checkout yet (see Status). The views of run
-r10 are committed in `views/`. The BIST run and the scan shift pass on r10's final netlist.
+Release 1.0 is commit e1db34b, from which run r11 built and signed off the block. The commits after it on `main`
+change only records and documents (`README.md`, `doc/`, `runs/`), so they build the same block. To build the release,
+check out e1db34b or a later commit, link `build/` to an empty folder and run `make signoff` (about 2 h 45 min at
+eight threads). The views for integration are then in `build/handoff/` (see Hand-off), and the LEF and Liberty views
+are also in `views/`. The BIST run and the scan shift pass on r11's final netlist (`gatesim` and `scan-shift`).
 
 ## Using the repository
 
@@ -93,7 +92,7 @@ r10 are committed in `views/`. The BIST run and the scan shift pass on r10's fin
 | `make signoff` | Rebuilds to GDS and the views, then runs the project's own checks and `signoff run` in full |
 
 Make `build/` a link to a folder outside the checkout (for example under `/var/cache`) before you run the flow. The
-flow needs about 10 GB there, and detailed routing about 32 GB of memory at eight threads.
+flow needs about 10 GB there, and detailed routing up to 38 GB of memory at eight threads (run r11).
 
 ### Tools
 
