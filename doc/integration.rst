@@ -7,9 +7,10 @@ and is configured over APB. These notes give what you need to place, connect, ti
 at the ports and registers is in the Slaney-BNR interface document, and the test procedures are in the Slaney-BNR test
 guide.
 
-The figures below come from run r11, ``make signoff`` from a clean checkout of commit e1db34b, which signed
-the block off (``SIGNOFF PASS``). Every macro has a typical-only timing and power view, so timing, power and IR
-figures are estimates.
+The figures below come from run r11, ``make signoff`` from a clean checkout of commit e1db34b, which signed the block
+off (``SIGNOFF PASS``). They were read from the files of run r10, which run r11 repeated (same netlist, DEF, views and
+sign-off figures). Every macro has a typical-only timing and power view, so timing, power and IR figures are
+estimates.
 
 Views
 -----
@@ -40,7 +41,7 @@ FLOW_RESULTS=FOLDER`` builds them from the flow results in FOLDER without runnin
    * - ``scan_chains.txt``
      - Scan chain description (see the test guide)
 
-The LEF and the four Liberty files of run r11 are also committed in ``views/``.
+The LEF and the four Liberty files of run r10, equal to run r11's, are also committed in ``views/``.
 
 Each timing model is written in an OpenROAD session of its own corner and mode, from the mode's constraints without
 input drivers and output loads. With both corners loaded the fast model would take the slow clock-to-output, every

@@ -15,9 +15,10 @@ four-state reset, clock report) passed in 143 minutes (route 6,048 s). The sign-
 
 ``--record`` and ``--release`` cannot be given together. The sign-off step of ``make signoff``
 (``scripts/signoff.sh``, own checks and ``signoff run``) was run again alone on the same build with
-``SIGNOFF_ARGS=--record`` and ``JOBS=7``, in 30 minutes, and all five own checks passed again. Beside it, ``signoff run signoff/slaney_bnr.toml --release -j 6`` ran with
-its own ``--out`` on the same build, from a checkout of commit 8eeaf37, which differs from e1db34b only in
-``README.md``, ``doc/`` and ``runs/`` and whose ``runs/signoff.csv`` holds run r10's figures.
+``SIGNOFF_ARGS=--record`` and ``JOBS=7``, in 30 minutes, and all five own checks passed again. Beside it, ``signoff
+run signoff/slaney_bnr.toml --release -j 6`` ran with its own ``--out`` on the same build, from a checkout of commit
+8eeaf37, which differs from e1db34b only in ``README.md``, ``doc/`` and ``runs/`` and whose ``runs/signoff.csv`` holds
+run r10's figures.
 
 Every stage gave what it gave in run r10. The repair after global route found 367 slew violations and inserted 460
 buffers in 237 nets, the timing ECO wrote the same 47 swaps, and the final netlist, DEF and swap list have the same

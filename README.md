@@ -68,8 +68,8 @@ Not in the sign-off, and open:
 macros as instances, the LEF abstract, Liberty timing models of `func` and `shift` at SS and FF (one corner and mode
 a session), the final netlist, SPEF at both corners, the SDC of each mode and the scan chain description.
 `make handoff-views FLOW_RESULTS=DIR` builds them from a results folder without running the flow. The LEF and Liberty
-views of run r10 are committed in `views/`, and run r11's sign-off held them equal to the ones it rebuilt (`rebuilt`). The
-integration notes (`doc/integration.rst`) and the test guide (`doc/test.rst`) go with them.
+views of run r10 are committed in `views/`, and run r11's sign-off held them equal to the ones it rebuilt (`rebuilt`).
+The integration notes (`doc/integration.rst`) and the test guide (`doc/test.rst`) go with them.
 
 ## Release
 
