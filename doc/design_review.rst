@@ -186,8 +186,12 @@ assertion, release, minimum and short reset pulses, ``bist``, the scan chains, c
      - The delay from ``rst_n`` falling to the two outputs falling is not timed, so "no beat on the edge after
        ``rst_n`` falls" holds only for a ``rst_n`` edge that comes early enough.
      - minor
-     - None in this ECO. The path passes clear-to-output arcs in both releases, which OpenSTA does not time.
-     - Not covered. Listed as open in the README.
+     - The path is timed with OpenSTA's clear-to-output arcs enabled, against the 1 ns bound on ``rst_n`` in the
+       functional constraints less the output delays (600 ps for ``s_axis_tready``, 550 ps for ``m_axis_tvalid``).
+       That found run r12's layout 308 ps over at SS, since its clears hung deep in the synchronized reset's buffer
+       tree, so the ECO stage now drives them from an inverter of their own at the synchronizer.
+     - ``scripts/reset_assert.tcl``, checks ``reset-assert-slow`` and ``reset-assert-fast`` of ``make signoff`` in
+       both releases. Run r14: 336.7 ps and 359.9 ps at SS. It fails on run r12's database (858.0 ps).
    * - ER-10
      - Equivalence compares with the patched RTL, so nothing showed that release 1.1 equals release 1.0 at the two
        outputs.
@@ -214,5 +218,5 @@ assertion, release, minimum and short reset pulses, ``bist``, the scan chains, c
    * - ER-14
      - Logic on ``pixel_enable`` ahead of the clears could glitch them.
      - minor
-     - The clears take the synchronizer's output with buffers only.
-     - Netlist of run r12, sign-off ``crossings``.
+     - The clears take the synchronizer's output through one inverter and buffers only.
+     - Netlists of runs r12 and r14, sign-off ``crossings``.

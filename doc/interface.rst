@@ -489,9 +489,10 @@ or together, with both clocks running.
    * - Reset
      - Effect
    * - ``rst_n`` low
-     - ``s_axis_tready`` and ``m_axis_tvalid`` fall at once, so no beat is taken on the edge after ``rst_n`` falls. The
-       core registers return to their reset values, the picture in flight is dropped, and a BIST run stops with
-       ``bist_done`` low. Core-register accesses, including one that is waiting, end with ``apb_slverr``.
+     - ``s_axis_tready`` and ``m_axis_tvalid`` fall at once, without a clock, within 600 ps and 550 ps of ``rst_n``
+       at SS, so no beat is taken on an edge that comes that long plus the receiver's setup time after ``rst_n``
+       falls. The core registers return to their reset values, the picture in flight is dropped, and a BIST run
+       stops with ``bist_done`` low. Core-register accesses, including one that is waiting, end with ``apb_slverr``.
    * - ``rst_n`` released
      - The core initializes for about 70 cycles with ``s_axis_tready`` low, then waits for a beat with ``tuser``.
        SYS_STATUS.core_in_reset falls within four ``pclk`` cycles, and core-register accesses work from then on.

@@ -692,7 +692,8 @@ Each output gets a port register of its own (``u_pixel.u_axis_in.port_tready`` a
 ``u_pixel.u_axis_out.port_tvalid``), placed beside its output buffer and driving the pin through an inverter and
 that buffer. A port register is loaded from the D net of the handshake register that it copies, which both
 registers share in the patched netlist, and is cleared asynchronously while ``pixel_enable`` is low. The clear comes
-straight from the synchronizer's output, with no other logic on it. The port register is a DFFASRHQNx1, like the
+straight from the synchronizer's output, through an inverter of its own beside the synchronizer and the buffers that
+repair puts on its wire, with no other logic on it. The port register is a DFFASRHQNx1, like the
 synchronizer stages, since no ASAP7 scan flip-flop has an asynchronous clear, and it stays out of the scan chains.
 Both paths to a pin then start at one flip-flop a few microns away. OpenSTA, in sign-off and in the model writer,
 does not time through a clear-to-output arc, so the path from the synchronizer ends at the port register's clear
@@ -717,8 +718,16 @@ reset synchronizer and ``rst``, from reset with ``rst_n`` free afterwards. Both 
 ``clk`` through buffers alone (the ECO stage stops otherwise), so their D nets hold their next state in every cycle.
 
 The port registers' clear is released by a ``clk`` register, so it is timed as recovery and removal within ``clk``,
-and ``rst_n`` still reaches only the synchronizer. No new clock-domain crossing arises. The assertion delay from
-``rst_n`` to the two outputs passes two clear-to-output arcs and is not timed, as in release 1.0, where it passed one.
+and ``rst_n`` still reaches only the synchronizer. No new clock-domain crossing arises.
+
+The assertion delay from ``rst_n`` to the two outputs passes two clear-to-output arcs, where release 1.0's passed
+one, and OpenSTA leaves both out of every path. ``constraints/func.sdc`` bounds ``rst_n`` to 1 ns, so with its output
+delays of 400 ps and 450 ps the outputs must fall within 600 ps (``s_axis_tready``) and 550 ps (``m_axis_tvalid``) of
+``rst_n``. ``scripts/reset_assert.tcl`` times these two paths with the clear arcs enabled, at SS and FF, and
+``make signoff`` fails on a negative slack or a missing path, in both releases. Run r12's database missed it by
+308 ps at SS, since the cone copy joined the clear to the synchronized reset deep in its buffer tree, 390 ps after
+``rst_n``, and repair then strung 10 buffers from there to the pins. The ECO stage therefore drives both clears from
+a new inverter at the synchronizer's output.
 In ``bist`` the handshake registers are held at 0, and the port registers with them. In ``shift`` the handshake
 registers shift with their chains, while the port registers load the functional next state, so the two outputs do
 not show the chain's bits as in release 1.0. Nothing reads them in shift. The 16 chains, their lengths and the scan
@@ -738,6 +747,8 @@ more than 20 gates stops the stage. The patch copies two registers, two inverter
 #. takes the fillers out and starts incremental global routing;
 #. creates the cells, drives each output buffer from its new cone, and removes the cells that are left without a
    load (release 1.0's two output NOR gates and one reset buffer);
+#. drives the port registers' clears from a new inverter placed at the reset synchronizer, whose output the
+   inverter takes ahead of its buffer tree;
 #. places each output's new cells beside its buffer and the tie cells with their register, and hangs each port
    register on the ``clk`` leaf net of the nearest flip-flop that ``clk`` reaches through buffers alone;
 #. legalizes the new cells with every other cell locked, and repairs slew, load and timing with every other cell and
@@ -753,4 +764,5 @@ except for the cells that the ECO adds or removes, which the configuration lists
 that at SS and FF, in every model that the hand-off writes, the earliest change of every output lies within 30 ps
 of its model arc (``scripts/compare_abstract.py --early-limit 30``), and that release 1.0's figures hold. Sign-off
 runs every check of the command on release 1.1, and the project's own checks (floorplan, SLVT share, scan shift
-through all 16 chains, four-state reset, clock report, the abstract comparison and the proof above).
+through all 16 chains, four-state reset, clock report, reset assertion at both corners, the abstract comparison and
+the proof above).

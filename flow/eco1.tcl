@@ -171,6 +171,47 @@ foreach {name cell} $cells {
 }
 puts "ECO: [llength $created] cells created"
 
+# Clear the new registers from an inverter of their own at the reset synchronizer. The cone copy takes the
+# synchronized reset deep in its buffer tree, where it arrives 390 ps after rst_n falls at SS, and run r12 then
+# dropped m_axis_tvalid 858 ps after rst_n, against 293 ps in release 1.0.
+set clears [dict create]
+dict for {name cell} [dict get $cones registers] {
+  set iterm [[$block findInst $name] findITerm RESETN]
+  set driver [driver_of [$iterm getNet]]
+  if {$driver eq "NULL" || ![regexp {^INV} [[[$driver getInst] getMaster] getName]]} {
+    error "ECO: the clear of $name is not an inverter's output"
+  }
+  set synchronizer [source_net [[[$driver getInst] findITerm A] getNet]]
+  set origin [driver_of $synchronizer]
+  if {$origin eq "NULL" || ![[[$origin getInst] getMaster] isSequential]} {
+    error "ECO: the clear of $name does not come from a flip-flop through buffers"
+  }
+  touch [$iterm getNet]
+  dict lappend clears [$synchronizer getName] $iterm
+}
+set count 0
+dict for {source iterms} $clears {
+  set source [$block findNet $source]
+  set origin [[driver_of $source] getInst]
+  # Name the inverter apart from its net: a Verilog netlist can't give both one name, and run r14's first try
+  # stopped the scan simulation's compile there
+  set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_R] ${prefix}port_clear_driver$count]
+  set net [odb::dbNet_create $block ${prefix}port_clear$count]
+  [$inverter findITerm A] connect $source
+  [$inverter findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $inverter setLocation {*}[$origin getLocation]
+  $inverter setPlacementStatus PLACED
+  lappend created $inverter
+  touch $source
+  touch $net
+  puts "ECO: [llength $iterms] clears driven by [$inverter getName] beside [$origin getName]"
+  incr count
+}
+
 # Drive each changed output's buffer from its new cone and remove what no longer has a load
 set orphans {}
 dict for {port reference} [dict get $cones outputs] {

@@ -39,6 +39,14 @@ check scan-shift env THREADS=4 tests/scan/run.sh "$results/6_final.odb" "$own/sc
 check reset-x tests/xcheck/run.sh "$synth" "$own/xcheck"
 check clock-report make --no-print-directory clock-report CLOCK_REPORT_ODB="$results/6_final.odb"
 
+# Reset assertion at the handshake outputs, through the clear arcs that the command's timing leaves out
+rm -f "$own/reset_assert.txt"
+for corner in slow fast; do
+    check "reset-assert-$corner" env RESET_CORNER=$corner RESET_VIEWS="${ABSTRACT_VIEWS:-$PWD/build/handoff}" \
+        RESET_DATABASE="$results/6_final.odb" RESET_TABLE="$own/reset_assert.txt" PROJECT_DIR="$PWD" \
+        FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}" openroad -threads 1 -no_splash -exit scripts/reset_assert.tcl
+done
+
 # Earliest output changes against the hand-off models, a target of the ECO releases
 if [ -n "${ABSTRACT_VIEWS:-}" ]; then
     check abstract python3 scripts/compare_abstract.py --database "$results/6_final.odb" --views "$ABSTRACT_VIEWS" \
