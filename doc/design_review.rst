@@ -142,7 +142,7 @@ assertion, release, minimum and short reset pulses, ``bist``, the scan chains, c
      - serious if gated
      - The ECO stage traces the clock of each register whose D net it copies and stops unless ``clk`` reaches it
        through buffers alone. Both are ungated.
-     - ECO stage log of run r12. Proof ``make eco1-proof``.
+     - ECO stage logs of runs r12 and r14. Proof ``make eco1-proof``.
    * - ER-2
      - The routed database is filled, so no site beside an output buffer is free for the new cells.
      - moderate
@@ -152,13 +152,13 @@ assertion, release, minimum and short reset pulses, ``bist``, the scan chains, c
      - The 30 ps target was not derived. Much of run r10's spread came from clock arrival and analysis, not wire.
      - moderate
      - Derived in the plan from the outputs that already had one start point (22.1 ps at SS on run r10).
-     - Abstract comparison of run r12 (``scripts/compare_abstract.py``).
+     - Abstract comparisons of runs r12 and r14 (``scripts/compare_abstract.py``).
    * - ER-4
      - If clear-to-output arcs were timed, the synchronizer's path through a port register's clear would again be
        the latest path to the pin.
      - moderate
      - OpenSTA does not time through them in sign-off or in the model writer. The plan says so.
-     - Abstract comparison of run r12 (start points of the early and late paths).
+     - Abstract comparisons of runs r12 and r14 (start points of the early and late paths).
    * - ER-5
      - Repair on the changed nets may resize or remove their locked drivers, which breaks the frozen placement.
      - moderate
@@ -203,7 +203,7 @@ assertion, release, minimum and short reset pulses, ``bist``, the scan chains, c
      - moderate
      - The comparison covers every output of both models at both corners. In ``shift`` it covers the stream and
        BIST ports besides ``scan_*``.
-     - Abstract comparison of runs r11 and r12.
+     - Abstract comparisons of runs r11, r12 and r14.
    * - ER-12
      - The port register's leaf is chosen by distance, while sign-off judges arrival against the mean.
      - minor

@@ -16,7 +16,7 @@ Release 1.1 is release 1.0's routed block after functional ECO 1, which drives `
 ``m_axis_tvalid`` from port registers beside their pins (the Slaney-BNR plan, Functional ECO 1). Its pins, outline,
 placement and clock tree are release 1.0's, and its behaviour at the ports is the same in every cycle. Its views are
 in ``views/eco1/``, and ``make handoff-eco1`` builds them into ``build/handoff-eco1/``. Release 1.1's figures below
-come from run r12, the ECO on run r11's database, signed off with release 1.1's own configuration (``SIGNOFF PASS``).
+come from run r14, the ECO on run r11's database, signed off with release 1.1's own configuration (``SIGNOFF PASS``).
 Where a figure is given for release 1.0 alone, release 1.1 reads the same.
 
 Views
@@ -123,7 +123,7 @@ also carry no OCV of the block's own clock tree, so sign off the top flat.
      - 15.1 (``scan_out``)
      - 15.1 (``scan_out``)
 
-Release 1.1's figures come from run r12 (the run record "Abstract against block timing at the ports, run r12"), and
+Release 1.1's figures come from run r14 (the run record "Abstract against block timing at the ports, run r14"), and
 release 1.0's from the same comparison on run r11's database and views, whose figures at ``s_axis_tready`` and
 ``m_axis_tvalid`` equal those of the run record for run r10. Both compare the ``shift`` models at the stream and BIST
 outputs too.
@@ -497,6 +497,34 @@ Clocks and resets
 Both resets are active low and may be asserted at any time. Each is released through a synchronizer in its own
 domain, so you need not synchronize them.
 
+When ``rst_n`` falls, ``s_axis_tready`` and ``m_axis_tvalid`` fall without a clock, through the clear arcs of the
+reset synchronizer and, in release 1.1, of the port registers. Static timing leaves those arcs out, so ``make
+signoff`` times the two paths with them enabled against 600 ps and 550 ps, which is the 1 ns bound on ``rst_n`` less
+the output delays above.
+
+.. list-table:: Delay from ``rst_n`` falling to the output falling (ps)
+   :header-rows: 1
+
+   * - Output
+     - Release 1.0, SS
+     - Release 1.1, SS
+     - Release 1.0, FF
+     - Release 1.1, FF
+   * - ``s_axis_tready``
+     - 396.1
+     - 336.7
+     - 204.9
+     - 176.7
+   * - ``m_axis_tvalid``
+     - 292.8
+     - 359.9
+     - 158.4
+     - 194.1
+
+Release 1.1's figures come from run r14, and release 1.0's from the same script run by hand on run r11's database. If
+``rst_n`` can fall less than this delay plus your capture register's setup time ahead of a ``clk`` edge, that edge may
+still take a beat.
+
 Test pins
 ---------
 
@@ -618,6 +646,6 @@ do not fail the sign-off.
      - None at the ports.
    * - Early clock-to-output in the models
      - Release 1.0: up to 120.8 ps later than the block on ``s_axis_tready`` and 61.7 ps on ``m_axis_tvalid`` at SS.
-       Release 1.1: every output within 27.6 ps (run r12).
+       Release 1.1: every output within 27.6 ps (run r14).
      - With release 1.0, time the hold at the block's outputs flat. With release 1.1, leave 30 ps of margin (see
        Views).

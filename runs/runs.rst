@@ -162,3 +162,15 @@ without fill, tap or decap. A record of each run that decided something sits bes
      - 0
      - 0 (router)
      - ``r12_eco1.rst``
+   * - r14
+     - e1db34b and ``eco/eco1.patch``, ECO stage of a9fe78a
+     - functional ECO 1 again on r11's routed database, clears taken at the synchronizer, GDS, full sign-off of
+       release 1.1 with ``--record``, ``SIGNOFF PASS``
+     - 86,713 with taps
+     - 13,049
+     - +6.1 (sign-off)
+     - 0 (sign-off)
+     - +5.2 (FF), +14.9 (shift, SS), +5.2 (shift, FF)
+     - 0
+     - 0
+     - ``r14_eco1_clear.rst``

@@ -18,16 +18,16 @@ slaney_bnr,wire_length_um,622316
 slaney_bnr_eco1,bench_bist_cycles,5128
 slaney_bnr_eco1,bench_latency_cycles,324
 slaney_bnr_eco1,bench_mb_interval_cycles,96
-slaney_bnr_eco1,cell_area_um2,13049.1
+slaney_bnr_eco1,cell_area_um2,13048.6
 slaney_bnr_eco1,core_area_um2,56661
 slaney_bnr_eco1,die_area_um2,58456.1
 slaney_bnr_eco1,excepted_endpoints,5164
 slaney_bnr_eco1,exceptions,18
-slaney_bnr_eco1,hold_slack_ns,0.005145
+slaney_bnr_eco1,hold_slack_ns,0.005156
 slaney_bnr_eco1,max_delays_ns,1
 slaney_bnr_eco1,period_ns,1
 slaney_bnr_eco1,power_mw,138.221
-slaney_bnr_eco1,setup_slack_ns,0.006112
+slaney_bnr_eco1,setup_slack_ns,0.006109
 slaney_bnr_eco1,synth_cells,72274
 slaney_bnr_eco1,timed_endpoints,116379
-slaney_bnr_eco1,wire_length_um,622611
+slaney_bnr_eco1,wire_length_um,622568

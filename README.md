@@ -6,13 +6,13 @@ DCT coefficients, filters every 8x8 block edge with a strength chosen from that 
 returns the filtered pictures on a second AXI4-Stream. It is one flat ASAP7 block at 1.0 GHz with 16 SRAM macros,
 memory BIST and 16 scan chains, configured over APB.
 
-![Routed block of release 1.1, run r12, which is release 1.0's layout (runs r10 and r11) with two port registers added: macros dark, registers coloured by unit, other cells grey](doc/layout.png)
+![Routed block of release 1.1, run r14, which is release 1.0's layout (runs r10 and r11) with the ECO's 11 cells added: macros dark, registers coloured by unit, other cells grey](doc/layout.png)
 
 The design is **signed off**. Run r11, `make signoff` from a clean checkout of commit e1db34b, gave `SIGNOFF PASS`
 with every own check passing, and `signoff run --release` passed on the same build (`runs/r11_release.rst`). This
 is release 1.0 (see Release). Release 1.1, a functional ECO on release 1.0's database, passed its own sign-off in run
-r12 (`runs/r12_eco1.rst`). Its release run, one `make signoff` from a clean checkout, has not run yet, so release
-1.1 is not declared.
+r14 (`runs/r14_eco1_clear.rst`), which also bounds the reset assertion at the two outputs that run r12's layout
+missed. Its release run, one `make signoff` from a clean checkout, has not run yet, so release 1.1 is not declared.
 
 ## Targets and results
 
@@ -56,14 +56,18 @@ fast corner alone, `runs/r09_shift_reference.rst`), the buffer trees of `scan_mo
 in `shift`, port skew, clock slew, IR drop, crossings, the `rtl` check, DRC, LVS and routing. The outline is held at
 the frozen die.
 
+The delay from `rst_n` falling to `s_axis_tready` and `m_axis_tvalid` falling passes clear-to-output arcs, which the
+command's timing leaves out. `make signoff` now times it with those arcs enabled (`scripts/reset_assert.tcl`, checks
+`reset-assert-slow` and `reset-assert-fast`) against the 1 ns bound of `constraints/func.sdc` less the output delays,
+which leaves 600 ps and 550 ps. On run r11's database, run by hand, it gives 396.1 ps and 292.8 ps at SS and 204.9 ps
+and 158.4 ps at FF. Run r11's own `make signoff` did not have this check.
+
 Not in the sign-off, and open:
 
 - Three mutants of the control set survive, each argued equivalent in `tb/README.rst`.
 - Release 1.0's hand-off models give each output one clock-to-output arc, from its latest path, so they show the
   earliest change of `s_axis_tready` 121 ps and of `m_axis_tvalid` 62 ps too late at SS (`runs/abstract_r10.rst`).
   Both outputs take their latest path from the core reset synchronizer. Release 1.1 mends this (see Release 1.1).
-- The delay from `rst_n` falling to `s_axis_tready` and `m_axis_tvalid` falling passes clear-to-output arcs, which
-  static timing does not time, in both releases. Nothing bounds it.
 
 ## Release 1.1
 
@@ -71,26 +75,32 @@ Release 1.1 is functional ECO 1 on release 1.0's routed database (`doc/plan.rst`
 `s_axis_tready` and `m_axis_tvalid` come from a gate of their handshake register and the core reset synchronizer,
 which sits 145 um from the first pin, so a top timed with the models reads the hold of its capturing registers up to
 121 ps better than the silicon gives. Release 1.1 drives each output from a port register of its own beside its pin,
-loaded with the handshake register's next state and cleared asynchronously by the synchronized core reset. The
-outputs equal release 1.0's in every cycle: `tests/eco1/run.sh` proves it by k-induction for the input and output
-units with the reset synchronizer, taking the units' own assertions, which the testbench checks, as assumptions. The
-testbench is unchanged and passes on the patched RTL and on release 1.1's netlists.
+loaded with the handshake register's next state and cleared asynchronously by the synchronized core reset, taken
+from an inverter of its own at the synchronizer. The outputs equal release 1.0's in every cycle: `tests/eco1/run.sh`
+proves it by k-induction for the input and output units with the reset synchronizer, taking the units' own
+assertions, which the testbench checks, as assumptions. The testbench is unchanged and passes on the patched RTL and
+on release 1.1's netlists.
 
 The RTL change is the patch `eco/eco1.patch`, which make applies to a copy of the frozen RTL, and `make eco1` copies
 the new registers' cones into release 1.0's `6_final.odb` (`flow/eco1.tcl`). Release 1.0's RTL and scripts are
 unchanged, so `make` still builds release 1.0, and `make signoff` builds release 1.0, then the ECO, and signs off both
 (`signoff/slaney_bnr.toml` and `signoff/slaney_bnr_eco1.toml`). Release 1.1's views are in `views/eco1/`.
 
-| Target of release 1.1 | Specification | Run r12 (stage at 001a749, on run r11's database) | Source |
+| Target of release 1.1 | Specification | Run r14 (stage of a9fe78a on run r11's database) | Source |
 |---|---|---|---|
-| Earliest output change | within 30 ps of the model arc, SS and FF, every model | 27.6 ps at most (`scan_out[11]`, SS); `s_axis_tready` 17.7 ps, `m_axis_tvalid` 16.1 ps (release 1.0: 120.8 and 61.7) | `scripts/compare_abstract.py`, `runs/abstract_r12.rst` |
-| Frozen design | pins, pin order, outline, placement and clock tree of release 1.0 | unchanged but the 2 new clock sinks and 3 removed cells; 19 cells added, 0 resized, 332 nets rerouted | sign-off `frozen` |
-| Release 1.0's figures | as in the table above | setup +6.1 ps, hold +5.1 ps (estimates), port skew 36.0 ps, worst slew 0.299 ns, IR 1.60% and 1.74% (estimates), DRC, LVS and routing clean, BIST and scan shift pass on the final netlist | sign-off and own checks, run r12 |
+| Earliest output change | within 30 ps of the model arc, SS and FF, every model | 27.6 ps at most (`scan_out[11]`, SS); `s_axis_tready` 17.7 ps, `m_axis_tvalid` 16.1 ps (release 1.0: 120.8 and 61.7) | `scripts/compare_abstract.py`, `runs/abstract_r14.rst` |
+| Reset assertion | `s_axis_tready` and `m_axis_tvalid` fall within 600 ps and 550 ps of `rst_n` | 336.7 ps and 359.9 ps at SS, 176.7 ps and 194.1 ps at FF (release 1.0: 396.1 and 292.8 at SS) | `scripts/reset_assert.tcl` |
+| Frozen design | pins, pin order, outline, placement and clock tree of release 1.0 | unchanged but the 2 new clock sinks and 3 removed cells; 11 cells added, 0 resized, 305 nets rerouted | sign-off `frozen` |
+| Release 1.0's figures | as in the table above | setup +6.1 ps, hold +5.2 ps (estimates), port skew 36.0 ps, worst slew 0.299 ns, IR 1.60% and 1.74% (estimates), DRC, LVS and routing clean, BIST and scan shift pass on the final netlist | sign-off and own checks, run r14 |
 
-Open for release 1.1: its release run. Run r12 started from run r11's database, so one `make signoff` from a clean
-checkout, which rebuilds release 1.0 and then the ECO, and `signoff run signoff/slaney_bnr_eco1.toml --release` on
-the same build have not run. Run r13 ran the ECO's make targets unattended on run r11's build (`make handoff-eco1`,
-36 minutes) and repeated run r12's DEF, netlist and views exactly, but ran no sign-off. The figures that `--release` compares are recorded in `runs/signoff.csv` from run r12.
+Run r12, the first layout of release 1.1, passed its sign-off too, but timed through the clear arcs it dropped
+`m_axis_tvalid` 858 ps after `rst_n` at SS, since its clears hung deep in the synchronized reset's buffer tree
+(`runs/r14_eco1_clear.rst`). Run r14 replaces it, and its sign-off (`--record`) wrote the figures that `--release`
+compares into `runs/signoff.csv`.
+
+Open for release 1.1: its release run, one `make signoff` from a clean checkout, which rebuilds release 1.0 and then
+the ECO, and `signoff run signoff/slaney_bnr_eco1.toml --release` on the same build. Runs r12 and r14 started from
+run r11's database.
 
 ## Hand-off
 
