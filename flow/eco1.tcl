@@ -9,7 +9,9 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
 package require json
-set cones [json::json2dict [read [open $::env(ECO_CONES)]]]
+set file [open $::env(ECO_CONES)]
+set cones [json::json2dict [read $file]]
+close $file
 set prefix eco1_
 
 # Report the worst slack of both corners
@@ -220,10 +222,11 @@ dict for {port reference} [dict get $cones outputs] {
   set input [$buffer findITerm A]
   set old [$input getNet]
   $input disconnect
-  $input connect [net_of $reference]
-  touch [net_of $reference]
+  set cone_net [net_of $reference]
+  $input connect $cone_net
+  touch $cone_net
   lappend orphans [$old getName]
-  puts "ECO: $port now driven through [$buffer getName] from [[net_of $reference] getName], was [$old getName]"
+  puts "ECO: $port now driven through [$buffer getName] from [$cone_net getName], was [$old getName]"
 }
 set removed {}
 while {[llength $orphans]} {
@@ -500,7 +503,9 @@ dict for {name rule} $rules {
 # Stop on any marker that the router left
 set markers 0
 if {[file exists $drc_report]} {
-  set markers [regexp -all {violation type} [read [open $drc_report]]]
+  set file [open $drc_report]
+  set markers [regexp -all {violation type} [read $file]]
+  close $file
 }
 if {$markers > 0} {
   error "ECO: detailed routing left $markers markers, see $drc_report"
