@@ -132,3 +132,9 @@ also started, and stopped after 15 minutes once the miss above was found.
 
 Not done in this run: release 1.1's release run, one ``make signoff`` from a clean checkout that rebuilds release 1.0
 and then the ECO, and ``signoff run signoff/slaney_bnr_eco1.toml --release`` on that build.
+
+Run r15 then ran ``make handoff-eco1`` in the same checkout and build with the stage of commit c5613aa, which reads
+the cone file and the router's marker report through closed file handles and looks up each output's cone net once.
+Every other stage was up to date, ``eco1-route`` took 2,215 s and ``eco1-final`` 394 s, and its ``5_route.odb``,
+``6_final.odb``, final DEF and netlist, LEF and four Liberty views are byte for byte equal to run r14's. Run r15 ran
+no sign-off.

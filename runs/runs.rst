@@ -174,3 +174,14 @@ without fill, tap or decap. A record of each run that decided something sits bes
      - 0
      - 0
      - ``r14_eco1_clear.rst``
+   * - r15
+     - ECO stage of c5613aa, in r11's checkout and build
+     - ``make handoff-eco1``: the ECO stages and views alone, equal to r14 (no sign-off)
+     - 86,713 with taps
+     - 13,049
+     - as r14
+     - as r14
+     - as r14
+     - 0
+     - 0 (router)
+     - ``r14_eco1_clear.rst``

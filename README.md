@@ -41,7 +41,7 @@ Every macro has a typical-only timing and power view, so timing, power and IR fi
 | Reset to known outputs | no control output unknown | 0 of 8 unknown | four-state simulation, run r11 |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.0% branches | sign-off, run r11 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30 (100%), 17 of 20 (85%) | sign-off, run r11 |
-| CI | 20 minutes | 14.1 minutes (843 s) in a fresh clone at 001a749 with an empty HOME and FLOW_HOME unset, beside release 1.1's sign-off | `.ci/run` |
+| CI | 20 minutes | 15.3 minutes (915 s) in a fresh clone at ecb1859 with an empty HOME and FLOW_HOME unset | `.ci/run` |
 
 ## Status
 
@@ -100,7 +100,8 @@ compares into `runs/signoff.csv`.
 
 Open for release 1.1: its release run, one `make signoff` from a clean checkout, which rebuilds release 1.0 and then
 the ECO, and `signoff run signoff/slaney_bnr_eco1.toml --release` on the same build. Runs r12 and r14 started from
-run r11's database.
+run r11's database. Run r15 ran the ECO stage of commit c5613aa, whose file handling was tidied, on the same database
+and wrote run r14's layout and views byte for byte, without a sign-off.
 
 ## Hand-off
 
