@@ -521,7 +521,7 @@ the output delays above.
      - 158.4
      - 194.1
 
-Release 1.1's figures come from run r14, and release 1.0's from the same script run by hand on run r11's database. If
+Release 1.1's figures come from run r14, and release 1.0's from run r16, the same check on run r11's database. If
 ``rst_n`` can fall less than this delay plus your capture register's setup time ahead of a ``clk`` edge, that edge may
 still take a beat.
 

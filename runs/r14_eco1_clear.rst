@@ -116,7 +116,8 @@ reset, clock report, reset assertion at SS and FF, the abstract comparison at 30
      - 86,713, 13,049 um2
 
 Release 1.0's reset assertion figures come from ``scripts/reset_assert.tcl`` run by hand on run r11's database and
-SPEF, and run r12's from the same script on run r12's saved database. The abstract comparison of this run is the
+SPEF, which run r16 repeated through the sign-off script, and run r12's from the same script on run r12's saved
+database. The abstract comparison of this run is the
 run record "Abstract against block timing at the ports, run r14".
 
 The Liberty views moved by up to about 1.5 ps against run r12's, since the rerouted nets differ. The views in

@@ -185,3 +185,15 @@ without fill, tap or decap. A record of each run that decided something sits bes
      - 0
      - 0 (router)
      - ``r14_eco1_clear.rst``
+   * - r16
+     - e1db34b, sign-off script of 68968a0, in r11's checkout and build
+     - release 1.0's sign-off and own checks again on r11's database, with the reset assertion checks, ``SIGNOFF
+       PASS``, 8 of 8 own checks (no flow stage)
+     - as r11
+     - as r11
+     - as r11
+     - as r11
+     - as r11
+     - 0
+     - 0
+     - README, Status

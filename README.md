@@ -59,8 +59,10 @@ the frozen die.
 The delay from `rst_n` falling to `s_axis_tready` and `m_axis_tvalid` falling passes clear-to-output arcs, which the
 command's timing leaves out. `make signoff` now times it with those arcs enabled (`scripts/reset_assert.tcl`, checks
 `reset-assert-slow` and `reset-assert-fast`) against the 1 ns bound of `constraints/func.sdc` less the output delays,
-which leaves 600 ps and 550 ps. On run r11's database, run by hand, it gives 396.1 ps and 292.8 ps at SS and 204.9 ps
-and 158.4 ps at FF. Run r11's own `make signoff` did not have this check.
+which leaves 600 ps and 550 ps. Run r11's own `make signoff` did not have this check. Run r16 ran the sign-off script
+of commit 68968a0 (`scripts/signoff.sh`, without `--record`) on run r11's database: `SIGNOFF PASS` with the recorded
+figures held, and all 8 own checks passed, the reset assertion at 396.1 ps and 292.8 ps at SS and 204.9 ps and
+158.4 ps at FF.
 
 Not in the sign-off, and open:
 
