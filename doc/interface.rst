@@ -138,17 +138,23 @@ beat 2y+1 holds x = 4 to 7. Sample x = 4b + i of the beat is in ``tdata[8i+7:8i]
 beats itself from PIC_SIZE. A ``tlast`` on any other beat, a missing ``tlast``, or a ``tuser`` inside a picture sets
 STATUS.framing_err and is otherwise ignored.
 
-When the block expects the first beat of a picture, it accepts and discards every beat without ``tuser``. It starts
-its MB and picture counts at the first beat with ``tuser``. This holds after a core reset too, so a source that was not
-reset can go on sending the rest of an old picture, which is dropped.
+When the block expects the first beat of a picture, it accepts and discards every beat without ``tuser``, and these
+beats set no framing error, whatever their ``tlast``. It starts its MB and picture counts at the first beat with
+``tuser``. This holds after a core reset too, so a source that was not reset can go on sending the rest of an old
+picture, which is dropped.
 
 The input accepts no beat while the core is in reset, while it initializes (STATUS.init_busy), while ``bist_mode`` is
-high, or while either field of PIC_SIZE is 0. It also holds ``s_axis_tready`` low in these cases:
+high, or while either field of PIC_SIZE is 0, with one exception after a write of 0. A beat taken on the edge on which
+the core takes a write of 0 to a field of PIC_SIZE, or on the next edge, is dropped. From the second edge on the input
+takes no beat. It also holds ``s_axis_tready`` low in these cases:
 
 * Pacing. The first beat of an MB is accepted no sooner than 96 cycles after the first beat of the previous MB.
 * Delay buffer. The first beat of an MB waits until the delay buffer has a free MB slot (five slots).
 * Next picture. After the last beat of a picture, the first beat of the next picture is accepted only when at most
   two MB intervals (192 cycles) of the previous picture's output remain, counted as output beats still to be sent.
+
+A picture whose input has begun when ``bist_mode`` rises stays in flight, and its input goes on when ``bist_mode``
+falls.
 
 Output stream
 -------------
@@ -301,9 +307,11 @@ beat that carries it is taken. It is at most 336 cycles for every sample, except
 Registers
 ---------
 
-The APB port follows AMBA APB3. ``pclk`` can run at any frequency up to 100 MHz, asynchronous to ``clk``. Core
-registers are reached through a request and acknowledge handshake between the clocks, which adds wait states (see Wait
-states). An unmapped address ends with ``apb_slverr``. So does a write to a read-only register, which has no effect.
+The APB port follows AMBA APB3. ``pclk`` can run at any frequency up to 100 MHz, asynchronous to ``clk``, and may be
+stopped low between accesses. Wait states are then counted in the ``pclk`` edges that occur. Core registers are reached
+through a request and acknowledge handshake between the clocks, which adds wait states (see Wait states). A read of an
+unmapped address returns 0 with ``apb_slverr``. A write to an unmapped address or to a read-only register ends with
+``apb_slverr`` and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +355,7 @@ states). An unmapped address ends with ``apb_slverr``. So does a write to a read
      - LAST_EST
      - core
      - RO
-     - [4:0] estimate of the latest MB, [8] valid
+     - [4:0] estimate of the latest MB (0), [8] valid (0)
    * - 0x030
      - BIST_CTRL
      - core
@@ -357,17 +365,17 @@ states). An unmapped address ends with ``apb_slverr``. So does a write to a read
      - BIST_STATUS
      - core
      - RO
-     - [0] done, [1] fail, [2] running
+     - [0] done (0), [1] fail (0), [2] running (0)
    * - 0x038
      - BIST_FAIL
      - core
      - RO
-     - [15:0] fail flag of each macro
+     - [15:0] fail flag of each macro (0)
    * - 0x03C
      - BIST_CYCLES
      - core
      - RO
-     - [31:0] cycles of the last run
+     - [31:0] cycles of the last run (0)
    * - 0x100 to 0x1FC
      - WMAT
      - core
@@ -378,8 +386,7 @@ Unused bits read 0. Write-only registers read 0.
 
 PIC_SIZE accepts a width of 0 to 480 and a height of 0 to 511. A value out of range ends with ``apb_slverr`` and
 changes nothing. A picture is in flight (STATUS.in_flight) from two cycles after its first beat is accepted until two
-cycles after its last output beat is taken. A first beat accepted in the cycle in which PIC_SIZE is written to 0 is
-dropped, as every beat is while PIC_SIZE is 0.
+cycles after its last output beat is taken.
 
 LAST_EST.valid is set by the first estimate after a core reset. STATUS.framing_err stays set until a 1 is written to
 bit 2 of STATUS.
@@ -453,7 +460,8 @@ fewer words sits out the addresses that it lacks. A run takes about 5,200 cycles
 
 A run starts from a rising edge of ``bist_start`` or from a write of 1 to BIST_CTRL.start. It starts only while
 ``bist_mode`` is high, no picture is in flight, no run is in progress and the core is not initializing. Otherwise the
-pin edge is ignored and the APB write ends with ``apb_slverr``. An edge and a write in the same cycle start one run.
+pin edge is ignored and the APB write ends with ``apb_slverr``. An edge and a write in the same cycle start one run. A
+write of 0 to BIST_CTRL starts nothing and ends without ``apb_slverr``.
 
 BIST_FAIL has one bit per memory, set when a read of that memory returned a wrong word during the last run:
 
@@ -473,8 +481,10 @@ BIST_FAIL has one bit per memory, set when a read of that memory returned a wron
    * - 14 and 15
      - delay-buffer banks ``u_dly_bank0`` and ``u_dly_bank1``
 
-A run leaves the memories' contents undefined. After every run the core initializes again (STATUS.init_busy) before
-it accepts a picture.
+A run leaves the memories' contents undefined, so the core initializes again (STATUS.init_busy) as the run ends, with
+``bist_mode`` still high. The run ends on the ``clk`` edge that sets BIST_STATUS.done and clears BIST_STATUS.running.
+STATUS.init_busy rises on the next edge, together with ``bist_done``. The input accepts a picture once the
+initialization has ended and ``bist_mode`` is low.
 
 Resets
 ------
@@ -492,7 +502,8 @@ or together, with both clocks running.
      - ``s_axis_tready`` and ``m_axis_tvalid`` fall at once, without a clock, within 600 ps and 550 ps of ``rst_n``
        at SS, so no beat is taken on an edge that comes that long plus the receiver's setup time after ``rst_n``
        falls. The core registers return to their reset values, the picture in flight is dropped, and a BIST run
-       stops with ``bist_done`` low. Core-register accesses, including one that is waiting, end with ``apb_slverr``.
+       stops. ``bist_done`` and ``bist_fail`` fall on the second ``clk`` edge after ``rst_n`` falls. Core-register
+       accesses, including one that is waiting, end with ``apb_slverr``.
    * - ``rst_n`` released
      - The core initializes for about 70 cycles with ``s_axis_tready`` low, then waits for a beat with ``tuser``.
        SYS_STATUS.core_in_reset falls within four ``pclk`` cycles, and core-register accesses work from then on.
@@ -521,6 +532,8 @@ Requests that can meet
      - One run.
    * - Two coefficients of one band in one histogram word, up to two cycles apart
      - Both counted.
+   * - Framing error reaching STATUS on the ``clk`` edge on which the core takes a write of 1 to STATUS bit 2
+     - The error wins, and STATUS.framing_err stays set.
    * - Core-register access during a core reset
      - ``apb_slverr``, read data 0.
    * - ``presetn`` during a core-register write

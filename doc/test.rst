@@ -45,22 +45,25 @@ Starting a run
 
 You can start a run from the pins or over APB:
 
-1. Raise ``bist_mode`` and keep it high for the whole run. While it is high the pixel input accepts no beat.
+1. Stop the pixel source once the block has taken the last beat of a picture, then raise ``bist_mode`` and keep it
+   high for the whole run. While it is high the pixel input accepts no beat, so a picture whose input had begun would
+   stay in flight until ``bist_mode`` fell, and step 2 would not end.
 2. Wait until no picture is in flight and the core is not initializing (STATUS.in_flight and STATUS.init_busy are 0).
 3. Start the run, either with a rising edge of ``bist_start`` or with a write of 1 to BIST_CTRL.start. The pin is
    registered, so it must be high on at least one rising edge of ``clk``. Its register resets to 1, so a pin that is
    high through a core reset must fall and rise again. An edge and a write in the same cycle start one run.
 4. Wait for ``bist_done`` to rise, or poll BIST_STATUS.done.
 5. Read the result from ``bist_fail`` and BIST_FAIL.
-6. Lower ``bist_mode``. The core initializes again (STATUS.init_busy) before it accepts a picture, since a run leaves
-   the memories' contents undefined.
+6. Lower ``bist_mode``. The core has been initializing again since the run ended (see Memory test in the interface
+   document), and it accepts a picture once STATUS.init_busy is 0.
 
 A start is refused while ``bist_mode`` is low, while a picture is in flight, while a run is in progress or while the
 core initializes. A refused pin edge is ignored, and a refused BIST_CTRL write ends with ``apb_slverr``. A core reset
 stops a run with ``bist_done`` low.
 
-``bist_done`` falls 4 cycles after a ``bist_start`` edge and 13 cycles after a BIST_CTRL write's setup phase. During
-the run BIST_STATUS reads 0x4 (running) and STATUS.bist_running is 1.
+``bist_done`` falls 4 cycles after a ``bist_start`` edge. After a BIST_CTRL write it falls on the second ``clk`` edge
+after the edge on which the core takes the write (see Wait states in the interface document). During the run
+BIST_STATUS reads 0x4 (running) and STATUS.bist_running is 1.
 
 Registers and pins
 ~~~~~~~~~~~~~~~~~~
