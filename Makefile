@@ -5,7 +5,7 @@ PYTHON ?= python3
 JOBS ?= 8
 CONFIG := signoff/slaney_bnr.toml
 
-.PHONY: all ci cases model-test unit bench bench-mutants bench-eco1 eco1-proof early test-scorers handoff handoff-views handoff-eco1 signoff
+.PHONY: all ci cases model-test unit bench bench-mutants bench-eco1 eco1-proof crossing-check early test-scorers handoff handoff-views handoff-eco1 signoff
 
 all: ci
 
@@ -78,6 +78,11 @@ bench-eco1: eco1-rtl
 # Prove that the port registers equal release 1.0's gated handshakes in every cycle
 eco1-proof: eco1-rtl
 	tests/eco1/run.sh $(ECO1_RTL_DIR) build/eco1-proof
+
+# Check that each asynchronous input passes a two-flop synchronizer on clk, in the RTL folder RTL_DIR
+RTL_DIR ?= rtl
+crossing-check:
+	FLOW_HOME=$(FLOW_HOME) tests/crossing/run.sh $(RTL_DIR) build/crossing
 
 # Rebuild release 1.0 to GDS and then release 1.1, and run the sign-off command and the project's own checks on
 # both. SIGNOFF_ARGS=--record renews runs/signoff.csv.
