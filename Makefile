@@ -5,7 +5,7 @@ PYTHON ?= python3
 JOBS ?= 8
 CONFIG := signoff/slaney_bnr.toml
 
-.PHONY: all ci cases model-test unit bench bench-mutants bench-eco1 eco1-proof crossing-check early test-scorers handoff handoff-views handoff-eco1 signoff
+.PHONY: all ci cases model-test unit bench bench-mutants bench-eco2 eco2-proof crossing-check early test-scorers handoff handoff-views handoff-eco2 signoff
 
 all: ci
 
@@ -65,34 +65,34 @@ handoff-views:
 	SCAN_DATABASE=$(FLOW_RESULTS)/6_final.odb SCAN_DESCRIPTION=$(HANDOFF_DIR)/scan_chains.txt \
 		openroad -no_init -no_splash -exit flow/scan_chains.tcl
 
-# Release 1.1: functional ECO 1 on release 1.0's database, and its views
-ECO1_HANDOFF = HANDOFF_DIR=$(CURDIR)/build/handoff-eco1 HANDOFF_WORK=$(CURDIR)/build/handoff-eco1-work \
-	FLOW_RESULTS=$(ECO1_RESULTS)
+# Release 1.1: functional ECO 2 on release 1.0's database, and its views
+ECO2_HANDOFF = HANDOFF_DIR=$(CURDIR)/build/handoff-eco2 HANDOFF_WORK=$(CURDIR)/build/handoff-eco2-work \
+	FLOW_RESULTS=$(ECO2_RESULTS)
 
-handoff-eco1: eco1
-	$(MAKE) --no-print-directory handoff-views $(ECO1_HANDOFF)
+handoff-eco2: eco2
+	$(MAKE) --no-print-directory handoff-views $(ECO2_HANDOFF)
 
-bench-eco1: eco1-rtl
-	signoff run signoff/slaney_bnr_eco1.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench-eco1
+bench-eco2: eco2-rtl
+	signoff run signoff/slaney_bnr_eco2.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench-eco2
 
-# Prove that the port registers equal release 1.0's gated handshakes in every cycle
-eco1-proof: eco1-rtl
-	tests/eco1/run.sh $(ECO1_RTL_DIR) build/eco1-proof
+# Prove that the port registers equal the gated handshakes of the same RTL in every cycle
+eco2-proof: eco2-rtl
+	tests/port_registers/run.sh $(ECO2_RTL_DIR) build/eco2-proof
 
-# Check that each asynchronous input passes a two-flop synchronizer on clk, in the RTL folder RTL_DIR
-RTL_DIR ?= rtl
-crossing-check:
-	FLOW_HOME=$(FLOW_HOME) tests/crossing/run.sh $(RTL_DIR) build/crossing
+# Check that each asynchronous input passes a two-flop synchronizer on clk, in release 1.1's RTL. Release 1.0
+# fails it, since its bist_mode reaches the input's ready register directly.
+crossing-check: eco2-rtl
+	FLOW_HOME=$(FLOW_HOME) tests/crossing/run.sh $(ECO2_RTL_DIR) build/crossing
 
 # Rebuild release 1.0 to GDS and then release 1.1, and run the sign-off command and the project's own checks on
 # both. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff: handoff handoff-eco1
+signoff: handoff handoff-eco2
 	FLOW_RESULTS=$(FLOW_RESULTS) JOBS=$(JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh; \
 	release=$$?; \
-	FLOW_RESULTS=$(ECO1_RESULTS) JOBS=$(JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" CONFIG=signoff/slaney_bnr_eco1.toml \
-		OWN_DIR=build/signoff-own-eco1 SYNTH_NETLIST=$(ECO1_SYNTH) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb \
-		ABSTRACT_VIEWS=$(CURDIR)/build/handoff-eco1 ABSTRACT_HANDOFF_WORK=$(CURDIR)/build/handoff-eco1-work \
-		ABSTRACT_RUN=release-1.1 PROOF_RTL=$(ECO1_RTL_DIR) scripts/signoff.sh; \
+	FLOW_RESULTS=$(ECO2_RESULTS) JOBS=$(JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" CONFIG=signoff/slaney_bnr_eco2.toml \
+		OWN_DIR=build/signoff-own-eco2 SYNTH_NETLIST=$(ECO2_SYNTH) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb \
+		ABSTRACT_VIEWS=$(CURDIR)/build/handoff-eco2 ABSTRACT_HANDOFF_WORK=$(CURDIR)/build/handoff-eco2-work \
+		ABSTRACT_RUN=release-1.1 PROOF_RTL=$(ECO2_RTL_DIR) scripts/signoff.sh; \
 	eco=$$?; \
 	echo "signoff: release 1.0 exit $$release, release 1.1 exit $$eco"; \
 	[ $$release -eq 0 ] && [ $$eco -eq 0 ]

@@ -101,52 +101,53 @@ clock-report:
 	PROJECT_DIR=$(FLOW_PROJECT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CLOCK_REPORT_ODB=$(CLOCK_REPORT_ODB) CLOCK_REPORT_SDC=$(FLOW_SDC) \
 	CLOCK_REPORT_SPEF=$(CLOCK_REPORT_SPEF) openroad -exit -no_splash -threads $(NUM_CORES) $(FLOW_PROJECT)/flow/clock_report.tcl
 
-# Functional ECO 1 on release 1.0's routed database (doc/plan.rst, Functional ECO 1). The RTL patch is applied to
-# a copy, the copy is synthesized as release 1.0 was, and the stage below edits the routed database.
-ECO1_PATCH := $(FLOW_PROJECT)/eco/eco1.patch
-ECO1_RTL_DIR := $(FLOW_PROJECT)/build/eco1/rtl
-ECO1_RTL := $(addprefix $(FLOW_PROJECT)/,$(shell jq -r '.files[]' $(FLOW_PROJECT)/design_eco1.json 2>/dev/null))
-ECO1_WORK := $(FLOW_PROJECT)/build/slaney_bnr_eco1
-ECO1_SYNTH := $(ECO1_WORK)/results/asap7/slaney_bnr/base/1_2_yosys.v
-ECO1_RESULTS := $(FLOW_WORK)/results/asap7/slaney_bnr/eco1
-ECO1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG)
+# Functional ECO 2 on release 1.0's routed database (doc/plan.rst, Functional ECO 2). The patch is applied to a
+# copy of the RTL and testbench, the copy is synthesized as release 1.0 was, and the stage below edits the routed
+# database. Functional ECO 1's stage (flow/eco1.tcl, flow/eco1_cones.py, eco/eco1.patch) is no longer built.
+ECO2_PATCH := $(FLOW_PROJECT)/eco/eco2.patch
+ECO2_DIR := $(FLOW_PROJECT)/build/eco2
+ECO2_RTL_DIR := $(ECO2_DIR)/rtl
+ECO2_RTL := $(addprefix $(FLOW_PROJECT)/,$(shell jq -r '.files[]' $(FLOW_PROJECT)/design_eco2.json 2>/dev/null))
+ECO2_WORK := $(FLOW_PROJECT)/build/slaney_bnr_eco2
+ECO2_SYNTH := $(ECO2_WORK)/results/asap7/slaney_bnr/base/1_2_yosys.v
+ECO2_RESULTS := $(FLOW_WORK)/results/asap7/slaney_bnr/eco2
+ECO2_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG)
 
-.PHONY: eco1-rtl eco1-synth eco1-route eco1-route-run eco1-final eco1
+.PHONY: eco2-rtl eco2-synth eco2-route eco2-route-run eco2-final eco2
 
-# Apply the patch to a fresh copy of the frozen RTL
-eco1-rtl:
-	rm -rf $(ECO1_RTL_DIR).new
-	mkdir -p $(ECO1_RTL_DIR).new
-	cp -r $(FLOW_PROJECT)/rtl $(ECO1_RTL_DIR).new/rtl
-	patch -s -p1 -d $(ECO1_RTL_DIR).new < $(ECO1_PATCH)
-	rm -rf $(ECO1_RTL_DIR)
-	mv $(ECO1_RTL_DIR).new/rtl $(ECO1_RTL_DIR)
-	rmdir $(ECO1_RTL_DIR).new
+# Apply the patch to fresh copies of the frozen RTL and testbench
+eco2-rtl:
+	rm -rf $(ECO2_DIR).new
+	mkdir -p $(ECO2_DIR).new
+	cp -r $(FLOW_PROJECT)/rtl $(FLOW_PROJECT)/tb $(ECO2_DIR).new/
+	patch -s -p1 -d $(ECO2_DIR).new < $(ECO2_PATCH)
+	rm -rf $(ECO2_DIR)
+	mv $(ECO2_DIR).new $(ECO2_DIR)
 
 # Synthesize the patched RTL with release 1.0's settings. Its netlist is the ECO's reference for equivalence.
-eco1-synth: eco1-rtl
-	@$(FLOW_STAGE) eco1-synth "" $(ECO1_SYNTH) Synthesis $(ECO1_RTL) $(FLOW_SDC_INPUTS) -- \
-		$(ECO1_ORFS) WORK_HOME=$(ECO1_WORK) VERILOG_FILES="$(ECO1_RTL)" DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+eco2-synth: eco2-rtl
+	@$(FLOW_STAGE) eco2-synth "" $(ECO2_SYNTH) Synthesis $(ECO2_RTL) $(FLOW_SDC_INPUTS) -- \
+		$(ECO2_ORFS) WORK_HOME=$(ECO2_WORK) VERILOG_FILES="$(ECO2_RTL)" DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
 		do-yosys-canonicalize do-yosys
 
-# Copy the new registers' cones into release 1.0's routed database, place, repair and route them
-eco1-route: final eco1-synth
-	@$(FLOW_STAGE) eco1-route final $(ECO1_RESULTS)/5_route.odb Routing $(FLOW_PROJECT)/flow/eco1.tcl \
-		$(FLOW_PROJECT)/flow/eco1_cones.py $(ECO1_SYNTH) -- \
-		$(MAKE) --no-print-directory -f $(FLOW_PROJECT)/Makefile eco1-route-run
+# Copy the changed and new registers' cones into release 1.0's routed database, place, repair and route them
+eco2-route: final eco2-synth
+	@$(FLOW_STAGE) eco2-route final $(ECO2_RESULTS)/5_route.odb Routing $(FLOW_PROJECT)/flow/eco2.tcl \
+		$(FLOW_PROJECT)/flow/eco2_cones.py $(ECO2_SYNTH) -- \
+		$(MAKE) --no-print-directory -f $(FLOW_PROJECT)/Makefile eco2-route-run
 
-eco1-route-run:
-	mkdir -p $(ECO1_RESULTS)
-	ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_NETLIST=$(ECO1_SYNTH) ECO_CONES=$(ECO1_RESULTS)/eco1_cones.json \
-		openroad -python -no_splash -exit $(FLOW_PROJECT)/flow/eco1_cones.py
+eco2-route-run:
+	mkdir -p $(ECO2_RESULTS)
+	ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_BASE_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v ECO_NETLIST=$(ECO2_SYNTH) \
+		ECO_CONES=$(ECO2_RESULTS)/eco2_cones.json openroad -python -no_splash -exit $(FLOW_PROJECT)/flow/eco2_cones.py
 	ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_START_SDC=$(FLOW_RESULTS)/6_final.sdc \
-		ECO_CONES=$(ECO1_RESULTS)/eco1_cones.json ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) \
-		$(FLOW_ORFS) FLOW_VARIANT=eco1 DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco1.tcl \
-		RUN_LOG_NAME_STEM=5_eco1 run
+		ECO_CONES=$(ECO2_RESULTS)/eco2_cones.json ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) \
+		$(FLOW_ORFS) FLOW_VARIANT=eco2 DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco2.tcl \
+		RUN_LOG_NAME_STEM=5_eco2 run
 
 # Finish the ECO's database as release 1.0's was finished
-eco1-final: eco1-route
-	@$(FLOW_STAGE) eco1-final eco1-route $(ECO1_RESULTS)/6_final.gds Finishing $(FLOW_PROJECT)/flow/final.tcl -- \
-		$(FLOW_ORFS) FLOW_VARIANT=eco1 DONT_USE_CELLS="$(FLOW_DONT_USE)" do-finish do-gds
+eco2-final: eco2-route
+	@$(FLOW_STAGE) eco2-final eco2-route $(ECO2_RESULTS)/6_final.gds Finishing $(FLOW_PROJECT)/flow/final.tcl -- \
+		$(FLOW_ORFS) FLOW_VARIANT=eco2 DONT_USE_CELLS="$(FLOW_DONT_USE)" do-finish do-gds
 
-eco1: eco1-final
+eco2: eco2-final

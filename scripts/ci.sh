@@ -43,10 +43,12 @@ step unit make unit
 record unit $?
 step bench make bench-mutants JOBS=4
 record bench $?
-step bench-eco1 make bench-eco1 JOBS=4
-record bench-eco1 $?
-step eco1-proof make eco1-proof
-record eco1-proof $?
+step bench-eco2 make bench-eco2 JOBS=4
+record bench-eco2 $?
+step eco2-proof make eco2-proof
+record eco2-proof $?
+step crossing make crossing-check
+record crossing $?
 step scorers make test-scorers
 record scorers $?
 

@@ -54,9 +54,10 @@ if [ -n "${ABSTRACT_VIEWS:-}" ]; then
         --out "$own/abstract/abstract.rst" --jobs 4 --early-limit 30
 fi
 
-# Port registers of an ECO release against the release before it
+# Port registers of release 1.1 against its gated handshakes, and its synchronized memory-test mode
 if [ -n "${PROOF_RTL:-}" ]; then
-    check proof tests/eco1/run.sh "$PROOF_RTL" "$own/proof"
+    check proof tests/port_registers/run.sh "$PROOF_RTL" "$own/proof"
+    check crossing env FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}" tests/crossing/run.sh "$PROOF_RTL" "$own/crossing"
 fi
 
 # The sign-off command, every check

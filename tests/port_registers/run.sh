@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Port registers of functional ECO 1 against release 1.0's gated handshakes, by k-induction
+# Port registers against the gated handshakes of the same RTL, by k-induction
 set -euo pipefail
 
 rtl=$(realpath "${1:?patched RTL folder}")
@@ -19,10 +19,10 @@ depth 8
 smtbmc z3
 
 [script]
-read_slang bnr_pkg.sv bnr_reset_sync.sv bnr_axis_in.sv bnr_axis_out.sv clock_gate_free.sv eco1_equal.sv --top eco1_equal
-hierarchy -top eco1_equal
+read_slang bnr_pkg.sv bnr_reset_sync.sv bnr_axis_in.sv bnr_axis_out.sv clock_gate_free.sv port_equal.sv --top port_equal
+hierarchy -top port_equal
 chformal -assert2assume a:src=*bnr_axis_*
-prep -top eco1_equal
+prep -top port_equal
 
 [files]
 $rtl/bnr_pkg.sv
@@ -30,17 +30,17 @@ $rtl/bnr_reset_sync.sv
 $rtl/bnr_axis_in.sv
 $rtl/bnr_axis_out.sv
 $here/clock_gate_free.sv
-$here/eco1_equal.sv
+$here/port_equal.sv
 SBY
 
 # Prove, and pass only on the tool's PASS
-echo "eco1 proof: $rtl"
+echo "port proof: $rtl"
 cd "$work"
 sby -f equal.sby > sby.log 2>&1 || true
 tail -n 5 sby.log
 if grep -q "DONE (PASS" sby.log; then
-  echo "eco1 proof: PASS"
+  echo "port proof: PASS"
 else
-  echo "eco1 proof: FAIL, see $work/sby.log"
+  echo "port proof: FAIL, see $work/sby.log"
   exit 1
 fi

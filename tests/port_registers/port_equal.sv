@@ -1,6 +1,6 @@
 // Port registers against the gated handshakes
 
-module eco1_equal (
+module port_equal (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
