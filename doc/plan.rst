@@ -110,10 +110,19 @@ lines), at cycle 325, within the limit of 336. The loop through the delay buffer
 Size
 ~~~~
 
-The requirements estimate the block at about 50,000 standard cells. The planned size is that of the frozen netlist
-(run r05): 73,788 cells after synthesis, 15,138 of them flip-flops and clock gates, and 86,190 placed cells with taps, clock tree and
-repair buffers. The table counts the frozen netlist by unit. Synthesis flattens the design, so each logic cell is
-counted with the first register or macro whose input cone reaches it (flow/size_by_unit.py).
+The requirements give the block's size as about 50,000 standard cells, and that is the target. The block misses it.
+Release 1.0 has 71,969 cells after synthesis (run r11), 43.9% over, and 86,705 placed cells with taps, clock tree and
+repair buffers. Release 1.1 has 72,274 cells after synthesis (run r14).
+
+``make signoff`` checks the synthesized netlist of each release against the target (``flow/check_size.py``, check
+``size-cells``). It counts every standard cell, buffers and ties included, with macros, taps, fill and decaps aside,
+as the sign-off figure ``synth_cells`` does. The requirements give the size to one significant figure, which stands
+for any count from 45,000 to 55,000, so the check allows 10% either way. The check fails, and the miss stands in
+``signoff/pending``.
+
+The table counts the frozen netlist (run r05) by unit: 73,788 cells after synthesis, 15,138 of them flip-flops and
+clock gates. Synthesis flattens the design, so each logic cell is counted with the first register or macro whose
+input cone reaches it (flow/size_by_unit.py).
 
 .. list-table::
    :header-rows: 1
@@ -174,10 +183,10 @@ nets, and 5,227 of the 15,030 flip-flops drive nothing but inverters. Synthesis 
 logic for the rest, but not for these. Synthesis is left as it is, and this is the first place to look for
 area recovery.
 
-The RTL fixes after the freeze, each recorded with its run, changed the count little: run r07 synthesized 71,969 cells
-and placed 84,111 with taps, clock tree and repair buffers.
+The RTL fixes after the freeze, each recorded with its run, took the count from the table's 73,788 to 71,969.
 
-The locked ``cells`` figure of the sign-off limits is the ceiling base of the size check, not a plan.
+The locked ``cells`` figure of the sign-off limits (100,000) is the base of the command's own ``size`` check, which
+allows 1.5 times it. It is not the target.
 
 Memories
 --------
@@ -764,5 +773,5 @@ except for the cells that the ECO adds or removes, which the configuration lists
 that at SS and FF, in every model that the hand-off writes, the earliest change of every output lies within 30 ps
 of its model arc (``scripts/compare_abstract.py --early-limit 30``), and that release 1.0's figures hold. Sign-off
 runs every check of the command on release 1.1, and the project's own checks (floorplan, SLVT share, scan shift
-through all 16 chains, four-state reset, clock report, reset assertion at both corners, the abstract comparison and
-the proof above).
+through all 16 chains, four-state reset, cell count, clock report, reset assertion at both corners, the abstract
+comparison and the proof above).

@@ -8,10 +8,11 @@ memory BIST and 16 scan chains, configured over APB.
 
 ![Routed block of release 1.1, run r14, which is release 1.0's layout (runs r10 and r11) with the ECO's 11 cells added: macros dark, registers coloured by unit, other cells grey](doc/layout.png)
 
-The design is **signed off**. Run r11, `make signoff` from a clean checkout of commit e1db34b, gave `SIGNOFF PASS`
-with every own check passing, and `signoff run --release` passed on the same build (`runs/r11_release.rst`). This
-is release 1.0 (see Release). Release 1.1, a functional ECO on release 1.0's database, passed its own sign-off in run
-r14 (`runs/r14_eco1_clear.rst`), which also bounds the reset assertion at the two outputs that run r12's layout
+The design is **not signed off**, because it misses the requirements' size of about 50,000 cells (see Status). Apart
+from size, every check passed. Run r11, `make signoff` from a clean checkout of commit e1db34b, gave `SIGNOFF PASS` with
+every own check of that commit passing, and `signoff run --release` passed on the same build (`runs/r11_release.rst`).
+This is release 1.0 (see Release). Release 1.1, a functional ECO on release 1.0's database, passed its own sign-off in
+run r14 (`runs/r14_eco1_clear.rst`), which also bounds the reset assertion at the two outputs that run r12's layout
 missed. Its release run, one `make signoff` from a clean checkout, has not run yet, so release 1.1 is not declared.
 
 ## Targets and results
@@ -27,7 +28,7 @@ Every macro has a typical-only timing and power view, so timing, power and IR fi
 | Throughput | one MB per 96 cycles | 96 cycles | bench `workload`, run r11 |
 | Latency | at most 336 cycles | 324 cycles | bench `workload`, run r11 |
 | Memory BIST | at most 25,000 cycles | 5,128 cycles, passing on the final netlist | bench `bist` and `gatesim`, run r11 |
-| Size | about 50,000 cells (requirements' estimate) | 71,969 cells after synthesis, 86,705 placed with taps; planned size is the frozen netlist's (`doc/plan.rst`, Size) | sign-off, run r11 |
+| Size | about 50,000 cells, within 10% | **missed**: 71,969 cells after synthesis (43.9% over), 86,705 placed with taps | sign-off, run r11 |
 | Outline | frozen die 418.77 x 139.59 um | 418.77 x 139.59 um (58,456 um2), 57.5% utilization | sign-off, run r11 |
 | Scan | 16 chains within 10% | 16 chains of 955 and 956 flip-flops, all shift clean | scan shift simulation, run r11 |
 | SLVT share | at most 32% | 1.2% (1,023 of 86,705 cells) | `flow/check_design.py`, run r11 |
@@ -45,8 +46,15 @@ Every macro has a typical-only timing and power view, so timing, power and IR fi
 
 ## Status
 
-Run r11 passed every check of the sign-off and the project's own checks (floorplan, SLVT share, scan shift through
-all 16 chains, four-state reset, clock report). `signoff/pending` is empty.
+Open, and listed in `signoff/pending` under `size-cells`: size. The requirements give the block as about 50,000
+cells, and the synthesized netlist of release 1.0 has 71,969 (release 1.1 72,274), 43.9% over. `make signoff` holds
+the count to 50,000 within 10% (`flow/check_size.py`) and reports this miss as `OPEN size-cells`. The excess lies in
+the filters' staging lines and window registers, the DCT and normalization arithmetic, the line-buffer wrappers'
+input registers and the inverters on the outputs of the QN-only scan flip-flops, and no scorer count within 8 to 12
+closes the gap (`doc/plan.rst`, Size).
+
+Run r11 passed every check of the sign-off and every own check that commit e1db34b holds (floorplan, SLVT share, scan
+shift through all 16 chains, four-state reset, clock report).
 
 Closed in run r10 (`runs/r10_route_slew.rst`): slew. Run r09 left 7 pins up to 0.3241 ns at FF, all loads of one net
 whose long M3 wire the global-route estimate had put at 269 ps, inside the repair's 15% margin. The repair after
@@ -136,7 +144,7 @@ later commit `make signoff` builds release 1.1 as well (see Release 1.1).
 | `make handoff`, `make handoff-views` | The views for chip integration (see Hand-off) |
 | `make eco1`, `make handoff-eco1` | Release 1.1: the ECO on release 1.0's database, and its views in `build/handoff-eco1/` |
 | `make bench-eco1`, `make eco1-proof` | Release 1.1's bench through `signoff`, and the proof that its outputs equal release 1.0's |
-| `make signoff` | Rebuilds release 1.0 and release 1.1 to GDS and their views, then runs the project's own checks and `signoff run` in full on both |
+| `make signoff` | Rebuilds release 1.0 and release 1.1 to GDS and their views, then runs the project's own checks and `signoff run` in full on both. An own check that fails under its row in `signoff/pending` is reported as open, and only a failure that is not listed fails the target. |
 
 Make `build/` a link to a folder outside the checkout (for example under `/var/cache`) before you run the flow. The
 flow needs about 10 GB there, and detailed routing up to 38 GB of memory at eight threads (run r11).
