@@ -133,13 +133,13 @@ eco2-synth: eco2-rtl
 # Copy the changed and new registers' cones into release 1.0's routed database, place, repair and route them
 eco2-route: final eco2-synth
 	@$(FLOW_STAGE) eco2-route final $(ECO2_RESULTS)/5_route.odb Routing $(FLOW_PROJECT)/flow/eco2.tcl \
-		$(FLOW_PROJECT)/flow/eco2_cones.py $(ECO2_SYNTH) -- \
+		$(FLOW_PROJECT)/flow/eco2_cones.py $(FLOW_PROJECT)/eco/eco2.registers $(ECO2_SYNTH) -- \
 		$(MAKE) --no-print-directory -f $(FLOW_PROJECT)/Makefile eco2-route-run
 
 eco2-route-run:
 	mkdir -p $(ECO2_RESULTS)
 	ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_BASE_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v ECO_NETLIST=$(ECO2_SYNTH) \
-		ECO_CONES=$(ECO2_RESULTS)/eco2_cones.json openroad -python -no_splash -exit $(FLOW_PROJECT)/flow/eco2_cones.py
+		ECO_CHANGED=$(FLOW_PROJECT)/eco/eco2.registers ECO_CONES=$(ECO2_RESULTS)/eco2_cones.json openroad -python -no_splash -exit $(FLOW_PROJECT)/flow/eco2_cones.py
 	ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_START_SDC=$(FLOW_RESULTS)/6_final.sdc \
 		ECO_CONES=$(ECO2_RESULTS)/eco2_cones.json ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) \
 		$(FLOW_ORFS) FLOW_VARIANT=eco2 DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco2.tcl \
