@@ -1,6 +1,7 @@
 """Slaney-BNR test case generator."""
 
 import argparse
+import functools
 import os
 import random
 import sys
@@ -383,6 +384,30 @@ def lost_count_estimates(pictures, settings, bypass_stages):
     return result
 
 
+SIZED_CODES = (6, 13, 21, 4, 27, 9, 17, 2)
+
+
+def sized_map(offset):
+    """Return a region map of coded MBs whose code changes every MB, with one noise MB at row 1, column 1."""
+    def region_of(row, column):
+        if (row, column) == (1, 1):
+            return Region("noise")
+        code = SIZED_CODES[(3 * row + column + offset) % len(SIZED_CODES)]
+        return Region("coded", code, 24 + code, bias=(-40, 0, 40)[(row + column) % 3])
+    return region_of
+
+
+def sized_case(width, height, pictures=1):
+    """Return pictures of one size with every setting but PIC_SIZE at its reset value."""
+    seed = 900 + 16 * width + height
+    maps = [sized_map(width + height + p) for p in range(pictures)]
+    synthesized = [synthesize(seed + 1000 * p, width, height, maps[p]) for p in range(pictures)]
+    return synthesized, model.Settings(width, height), maps
+
+
+SIZES = ((6, 1, 1), (2, 1, 3), (1, 2, 1), (3, 1, 1), (2, 2, 1), (4, 1, 1), (3, 2, 1), (5, 2, 1), (8, 2, 1))
+
+
 CASES = {
     "workload": case_workload,
     "wide": case_wide,
@@ -393,6 +418,10 @@ CASES = {
     "mixed": case_mixed,
     "hist_bins": case_hist_bins,
 }
+
+# Pictures of the small sizes at the reset settings, named size_WxH
+for width, height, pictures in SIZES:
+    CASES["size_%dx%d" % (width, height)] = functools.partial(sized_case, width, height, pictures)
 
 
 # Output files
