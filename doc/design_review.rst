@@ -220,3 +220,55 @@ assertion, release, minimum and short reset pulses, ``bist``, the scan chains, c
      - minor
      - The clears take the synchronizer's output through one inverter and buffers only.
      - Netlists of runs r12 and r14, sign-off ``crossings``.
+
+Faults found after functional ECO 1
+-----------------------------------
+
+The three faults below were found in the RTL of functional ECO 1 (release 1.0's RTL with the port registers), against
+the interface specification and the requirements, after its layout had passed sign-off. RF-1 and RF-2 are faults of
+release 1.0 as well. Functional ECO 2 (the plan, Functional ECO 2) mends all three on release 1.0's database, together
+with the port registers. The bench tests of RF-1 and RF-2 fail on the RTL of release 1.0 and of functional ECO 1, at
+8 and at 12 scorers, and pass on functional ECO 2's. So does the crossing check of RF-3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RF-1
+     - A 6 x 1 picture with ``m_axis_tready`` low for its first 1,000 cycles and the source paused for 700 cycles
+       inside MB 5's Cb block. MB 5 is started with the delay buffer's ready count at 1, which still counts MB 4,
+       whose last job has been taken but whose slot is not yet free. MB 5's chroma is then read from MB 0's old words
+       in the same slot (output beat 418 is 0x8a8b8c8c where the filtered picture gives 0x77757673).
+     - serious
+     - The delay buffer counts an MB as ready until its last job is taken, not until its slot is freed. The other
+       counts that the pixel path compares (the estimate queue, the staging lines, the line-buffer epochs and the
+       input's slot count) were read for the same fault.
+     - Bench tests ``stall_pause`` (the case on the left, on a 6 x 1 picture from the model) and ``stall_random``
+       (a sink that takes a beat in about half the cycles and one to three source pauses of 100 to 1,500 cycles at
+       random beats, on six sizes from 3 x 1 to 8 x 2, every beat checked), and the delay buffer's assertions that
+       every own and neighbour read finds its slot written in full.
+   * - RF-2
+     - Pictures of 2 x 1 MBs back to back at full rate. Each has exactly 192 output beats, so the next picture was
+       accepted before any of them had left, and its worst sample took 348 cycles (344 at 12 scorers).
+     - moderate
+     - The next picture waits until at most 168 output beats of the one before remain, so a two-MB picture's output
+       has begun, and no picture size is exempt.
+     - Bench test ``latency``: back-to-back pictures at full rate of 2 x 1 (three), 1 x 2, 3 x 1, 2 x 2, 4 x 1,
+       3 x 2, 1 x 1 and 480 x 2 MBs, with every sample measured but the three bottom lines of each MB. The worst is
+       322 cycles at 2 x 1 (310 at 12 scorers), against 348 before.
+   * - RF-3
+     - ``bist_mode`` changes while ``clk`` runs and reached the input's two ready registers through logic, with no
+       synchronizer and no timed path. A change between their D pins' arrival times leaves ``s_axis_tready`` and the
+       block's acceptance disagreeing for a cycle, so a beat is lost or taken twice.
+     - serious
+     - A two-flop synchronizer on ``clk`` whose one output holds the input and feeds the BIST start rule. The pin is
+       listed as asynchronous, with the edges from a change to the input's response.
+     - ``tests/crossing/run.sh`` (``make crossing-check``, CI and release 1.1's own check ``crossing``), which fails
+       on the RTL of both earlier releases, and sign-off ``crossings`` with the pin's synchronizer entry.
+       Bench test ``bist_entry`` enters and leaves memory-test mode at random phases while the source offers beats and
+       checks every picture, which simulation without delays passes on every release.

@@ -435,10 +435,15 @@ specification's, and those of the BIST and scan ports are the block's own.
      - ``clk``
      - 2 ns, 0
      - 2 ns, 0
-   * - ``bist_mode``, ``scan_mode``, and ``scan_en`` outside ``shift``
+   * - ``scan_mode`` and ``scan_en`` outside ``shift``
      - static in each mode
      - 
-     - held by case analysis (``bist_mode`` has 500 ps in ``shift``)
+     - held by case analysis
+     -
+   * - ``bist_mode``
+     - ``func``, ``bist``
+     - asynchronous
+     - held by case analysis in each mode, and synchronized to ``clk`` inside the block (500 ps in ``shift``)
      -
    * - ``rst_n``, ``presetn``
      - all

@@ -100,8 +100,8 @@ Every port is registered inside the block. Inputs are sampled on the rising edge
      - Error response, valid with ``apb_ready``
    * - ``bist_mode``
      - in
-     - static
-     - Memory test mode
+     - asynchronous
+     - Memory test mode, synchronized to ``clk`` (see Input stream and Memory test)
    * - ``bist_start``
      - in
      - clk
@@ -151,10 +151,14 @@ takes no beat. It also holds ``s_axis_tready`` low in these cases:
 * Pacing. The first beat of an MB is accepted no sooner than 96 cycles after the first beat of the previous MB.
 * Delay buffer. The first beat of an MB waits until the delay buffer has a free MB slot (five slots).
 * Next picture. After the last beat of a picture, the first beat of the next picture is accepted only when at most
-  two MB intervals (192 cycles) of the previous picture's output remain, counted as output beats still to be sent.
+  168 output beats of the previous picture remain to be sent. A picture of two MBs has 192 output beats, so its
+  output must have begun before the next picture starts.
 
-A picture whose input has begun when ``bist_mode`` rises stays in flight, and its input goes on when ``bist_mode``
-falls.
+``bist_mode`` may change at any time, since it passes a two-flop synchronizer on ``clk``. Take as E1 the first
+rising edge of ``clk`` at which the synchronizer samples the new level (the first edge after the change, or the next
+one if the change comes within its setup window). ``s_axis_tready`` falls at E3 after ``bist_mode`` rises, so the
+last beat can be taken at E3, and it can rise again at E3 after ``bist_mode`` falls. A picture whose input has begun
+when ``bist_mode`` rises stays in flight, and its input goes on when ``bist_mode`` falls.
 
 Output stream
 -------------
@@ -459,7 +463,8 @@ equal to (i + a) mod 2). One operation is made on every memory each cycle, over 
 fewer words sits out the addresses that it lacks. A run takes about 5,200 cycles.
 
 A run starts from a rising edge of ``bist_start`` or from a write of 1 to BIST_CTRL.start. It starts only while
-``bist_mode`` is high, no picture is in flight, no run is in progress and the core is not initializing. Otherwise the
+``bist_mode`` is high, no picture is in flight, no run is in progress and the core is not initializing. The start
+rule sees ``bist_mode`` one edge after the input does, so a start is taken from E4 on, with E1 as in Input stream. Otherwise the
 pin edge is ignored and the APB write ends with ``apb_slverr``. An edge and a write in the same cycle start one run. A
 write of 0 to BIST_CTRL starts nothing and ends without ``apb_slverr``.
 

@@ -685,8 +685,16 @@ sign-off's register and read -23.7 ps against sign-off's -34.1 ps. The rest lies
 ``clk`` port on.
 
 
-Functional ECO 1
+Functional ECO 2
 ~~~~~~~~~~~~~~~~
+
+Release 1.1 is release 1.0's routed database changed by one functional ECO (``make eco2``), whose patch
+(``eco/eco2.patch``) gives the two handshake outputs port registers beside their pins and mends three faults of the
+RTL (the design review, Faults found in release 1.1). The RTL and testbench stay frozen, and make applies the patch to
+copies under ``build/eco2``.
+
+Port registers
+^^^^^^^^^^^^^^
 
 Release 1.0 drives ``s_axis_tready`` and ``m_axis_tvalid`` from a gate of two flip-flops each: the register behind
 the handshake (``u_pixel.u_axis_in.ready``, named ``s_axis_tready`` in the netlist, and
@@ -695,7 +703,7 @@ the handshake (``u_pixel.u_axis_in.ready``, named ``s_axis_tready`` in the netli
 north edge. The hand-off models give each output one clock-to-output arc, from its latest path, so on run r10 the
 earliest change of ``s_axis_tready`` came 120.8 ps and of ``m_axis_tvalid`` 61.7 ps before the model's arc at SS,
 where every other output stays within 27.6 ps. The ready register sits 150 um from its pin, and the synchronizer
-145 um. Release 1.1 changes that logic by an ECO on release 1.0's routed database (``make eco1``).
+145 um. Release 1.1 changes that logic by an ECO on release 1.0's routed database.
 
 Each output gets a port register of its own (``u_pixel.u_axis_in.port_tready`` and
 ``u_pixel.u_axis_out.port_tvalid``), placed beside its output buffer and driving the pin through an inverter and
@@ -722,7 +730,7 @@ at E3 because ``rst`` is still high there, and from E4 on loads what its handsha
 gate was closed, and after E2 and after E3 the handshake register was still 0. While ``rst_n`` is low,
 ``pixel_enable`` and both port registers are cleared at once, with no clock, as the gate was. The first cycle in
 which ``s_axis_tready`` can rise after a core reset therefore does not move, and the interface and the testbench
-do not change. ``tests/eco1/run.sh`` proves the equality by k-induction for the input and output units with the
+do not change. ``tests/port_registers/run.sh`` proves the equality by k-induction for the input and output units with the
 reset synchronizer and ``rst``, from reset with ``rst_n`` free afterwards. Both handshake registers are clocked from
 ``clk`` through buffers alone (the ECO stage stops otherwise), so their D nets hold their next state in every cycle.
 
@@ -742,30 +750,70 @@ registers shift with their chains, while the port registers load the functional 
 not show the chain's bits as in release 1.0. Nothing reads them in shift. The 16 chains, their lengths and the scan
 chain description do not change.
 
-The ECO stage reads release 1.0's ``6_final.odb`` and the patched RTL's netlist, synthesized with release 1.0's
-settings, and copies the fan-in cone of each new register and of each output that reaches one into the database
-(``flow/eco1_cones.py``). A cone stops at the outputs of registers that the database holds, at ports, and at a net
-that drives an existing register's D pin, which is joined in the database at the source of that register's D net,
-behind its buffers. Registers are matched by name, without the cell type that synthesis appends: the patched
-netlist names the two handshake registers ``$_DFF_P_`` where release 1.0 has ``$_SDFF_PP0_`` and ``$_SDFFE_PP0P_``,
-because their reset and enable logic now feeds the port registers too. The kit has no flip-flop with a synchronous
-reset or an enable, so the D pin carries the same function in both. A tie cell is copied for each use. A cone of
-more than 20 gates stops the stage. The patch copies two registers, two inverters and two tie cells, and
-``flow/eco1.tcl`` then:
+Mends
+^^^^^
+
+The delay buffer counts the MBs written in full (``written_mbs``, the sequencer's ``mbs_ready``). The sequencer moves
+to the next MB as the delay buffer takes the last line job of the current one, while the slot is freed only when that
+job's reads end, a few cycles later and more when the job waits for a bank. Release 1.0 decremented the count at the
+slot's release, so a sequencer that had fallen behind could start the next MB while the count still held the MB
+before, before the next MB's words were written. The count now drops when the last job is taken
+(``job_valid & job_ready & job_release``). The slot itself is still freed at the last read, which is what the input's
+slot count and the slot-overwrite assertion follow.
+
+The next picture's first beat waits until at most 168 output beats of the previous picture remain to be sent. Release
+1.0 waited for 192 and exempted pictures of one or two MBs. A picture of two MBs has exactly 192 output beats, none of
+which can leave before its own filtering is done, so the next picture was accepted at once and its samples queued
+behind all of them (348 cycles). At 168 the two-MB picture's output has begun, and the next picture's first sample
+waits behind at most 168 beats that are already leaving. A one-MB picture (96 beats) never waits. The rule costs a
+stream of small pictures throughput, and a stream of large pictures nothing.
+
+``bist_mode`` passes a two-flop synchronizer on ``clk`` (``u_bist_mode_sync``, out of reset like the other
+synchronizers), and its output alone holds the pixel input and feeds the BIST start rule. Release 1.0 took the pin
+into the ready register's next state, and release 1.1's port register made a second register on the same logic, so a
+change of the pin close to an edge could reach one register and not the other. The modes ``func`` and ``bist`` still
+hold the pin by case analysis, since each mode has one level, and the synchronizer makes the change between them
+safe. ``tests/crossing/run.sh`` checks in the RTL that the pin reaches only the synchronizer's first stage and that
+stage only the second.
+
+ECO stage
+^^^^^^^^^
+
+The ECO stage reads release 1.0's ``6_final.odb``, release 1.0's synthesized netlist and the patched RTL's netlist,
+synthesized with release 1.0's settings (``flow/eco2_cones.py``). It matches the two netlists' registers by name,
+without the cell type that synthesis appends. Synthesis keeps one of several equal registers under any of their names
+and numbers registers that it cannot name, so a register left over on each side is paired with the one whose inputs
+reach the same registers, when that pairing is unique. Registers without a partner in release 1.0 are new (the two
+port registers and the two synchronizer stages).
+
+ABC maps unchanged logic differently after any change of the RTL, so a structural comparison cannot find the
+registers whose next state the patch changes. They are listed with the patch (``eco/eco2.registers``): the delay
+buffer's ready count, the input's ready register and ``bist_mode_q`` of the core registers. Sign-off ``equiv`` proves
+the final netlist equal to the patched netlist register by register, which shows the list complete. The cone of each
+listed and each new register is copied from the patched netlist back to registers, ports, and gates of the database
+whose logic has the same structure in release 1.0's netlist, with buffers passed through. A tie cell is copied for
+each use. ``flow/eco2.tcl`` then:
 
 #. takes the fillers out and starts incremental global routing;
-#. creates the cells, drives each output buffer from its new cone, and removes the cells that are left without a
-   load (release 1.0's two output NOR gates and one reset buffer);
-#. drives the port registers' clears from a new inverter placed at the reset synchronizer, whose output the
+#. creates the new registers and gates, joins each listed register's D pin and each output buffer to its new cone,
+   and drives the port registers' clears from a new inverter placed at the reset synchronizer, whose output the
    inverter takes ahead of its buffer tree;
-#. places each output's new cells beside its buffer and the tie cells with their register, and hangs each port
-   register on the ``clk`` leaf net of the nearest flip-flop that ``clk`` reaches through buffers alone;
+#. removes every gate left without a load, the ECO's own copies included;
+#. places each output's new cells beside its buffer and the other new cells at the middle of what they connect, and
+   hangs each new register on the ``clk`` leaf net of the nearest flip-flop that ``clk`` reaches through buffers
+   alone;
 #. legalizes the new cells with every other cell locked, and repairs slew, load and timing with every other cell and
    net held, so that only buffers on the new and changed nets are added;
-#. destroys the wires of every net whose pins changed, finishes the incremental global route, and runs the detailed
-   router;
+#. destroys the wires of every net whose pins changed and of every net whose M1 or M2 wires cross a new cell,
+   finishes the incremental global route, and runs the detailed router;
 #. puts back each filler that no new cell overlaps, fills the rest, and writes ``5_route.odb`` of the flow variant
-   ``eco1``, which ``make eco1-final`` finishes as release 1.0 was finished.
+   ``eco2``, which ``make eco2-final`` finishes as release 1.0 was finished.
+
+Functional ECO 1's stage (``flow/eco1.tcl``, ``flow/eco1_cones.py``, ``eco/eco1.patch``), which added the port
+registers alone, is no longer built.
+
+Sign-off
+^^^^^^^^
 
 Release 1.1 is signed off with its own configuration, which includes the same locked limits and names release 1.0's
 ``6_final.odb`` as its frozen start. Ports, pins, pin order, outline, placement and clock tree must be unchanged

@@ -57,7 +57,8 @@ You can start a run from the pins or over APB:
 6. Lower ``bist_mode``. The core has been initializing again since the run ended (see Memory test in the interface
    document), and it accepts a picture once STATUS.init_busy is 0.
 
-A start is refused while ``bist_mode`` is low, while a picture is in flight, while a run is in progress or while the
+A start is refused while ``bist_mode`` is low or has been high for fewer than four ``clk`` edges (its synchronizer,
+see Memory test in the interface document), while a picture is in flight, while a run is in progress or while the
 core initializes. A refused pin edge is ignored, and a refused BIST_CTRL write ends with ``apb_slverr``. A core reset
 stops a run with ``bist_done`` low.
 
@@ -184,9 +185,10 @@ Chains
 In run r11, 15,290 SDFH scan flip-flops stand on the 16 chains, 955 or 956 to a chain. The other ten flip-flops are
 plain flip-flops of the synchronizers: the two reset synchronizers, which are asynchronous, the synchronizer of the
 core-in-reset flag, and the request and acknowledge synchronizers of the register handshake. The chains are stitched
-by placement on the placed database. Release 1.1 adds two more flip-flops off the chains, the port registers of
-``s_axis_tready`` and ``m_axis_tvalid``, which the synchronized core reset clears asynchronously (the plan, Functional
-ECO 1). In ``shift`` those two outputs show the next state of their handshake registers, not the chains' bits. Chain
+by placement on the placed database. Release 1.1 adds four more flip-flops off the chains (the plan, Functional
+ECO 2): the port registers of ``s_axis_tready`` and ``m_axis_tvalid``, which the synchronized core reset clears
+asynchronously, and the two stages of the ``bist_mode`` synchronizer. In ``shift`` those two outputs show the next
+state of their handshake registers, not the chains' bits. Chain
 i runs from ``scan_in[i]`` to ``scan_out[i]``. The SDFH cells have only a
 QN output, so every stage inverts, and a chain of odd length gives the complement of its input.
 
@@ -374,7 +376,7 @@ States in scan mode
    * - Test clock multiplexer
      - Selects ``clk`` for the APB side, so the APB registers shift on ``clk``.
    * - Synchronizers
-     - Not in any chain. Hold ``rst_n`` and ``presetn`` high.
+     - Not in any chain, the ``bist_mode`` synchronizer included. Hold ``rst_n`` and ``presetn`` high.
    * - BIST controller
      - Its flip-flops are on the chains like any other. Hold ``bist_mode`` low.
 
