@@ -19,6 +19,8 @@ proc report_slack {label} {
   puts "ECO $label:"
   report_worst_slack -max -digits 2
   report_worst_slack -min -digits 2
+  report_checks -path_delay max -format end -group_path_count 5
+  report_checks -path_delay min -format end -group_path_count 5
 }
 
 # Give the nets whose pins the ECO changes, so that only they are rerouted
@@ -406,17 +408,29 @@ foreach inst $created {
   puts "ECO: [$inst getName] at [$inst getLocation]"
 }
 
-# Repair the new cells and nets alone: every other cell and net is held
+# Repair the nets that new cells drive, and size the new cells. Every other net is held, the release's nets that new
+# gates also load among them, and every other cell but the loads of the new nets: the registers whose D pins take a
+# new cone and the output buffers, since repair cannot buffer a net ahead of a held pin. Those stay locked in place,
+# so one that repair resizes is counted by sign-off's frozen check.
+set sink_names [dict create]
+foreach sink [dict get $cones sinks] {
+  dict set sink_names [dict get $sink instance] 1
+}
+dict for {port reference} [dict get $cones outputs] {
+  dict set sink_names [[[driver_of [[$block findBTerm $port] getNet]] getInst] getName] 1
+}
 set held_insts {}
 foreach inst [$block getInsts] {
-  if {![dict exists $new_names [$inst getName]]} {
+  if {![dict exists $new_names [$inst getName]] && ![dict exists $sink_names [$inst getName]]} {
     $inst setDoNotTouch 1
     lappend held_insts $inst
   }
 }
 set held_nets {}
 foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && ![string match $prefix* [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![dict exists $new_names [[$driver getInst] getName]]} {
     $net setDoNotTouch 1
     lappend held_nets $net
   }
@@ -428,7 +442,7 @@ foreach inst [$block getInsts] {
   dict set original [$inst getName] 1
 }
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin 15
-repair_timing -setup -hold -setup_margin 5 -hold_margin 15 -skip_pin_swap
+repair_timing -setup -hold -setup_margin 5 -hold_margin 15 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 foreach inst $held_insts {
   $inst setDoNotTouch 0
 }
