@@ -14,9 +14,14 @@ gds = "build/slaney_bnr/results/asap7/slaney_bnr/eco2/6_final.gds"
 start = "build/slaney_bnr/results/asap7/slaney_bnr/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "PENDING",
+  "u_bist_mode_sync.meta$_DFF_P_", "u_bist_mode_sync.q$_DFF_P_", "u_pixel.u_axis_in.port_tready$_DFF_PN0_",
+  "u_pixel.u_axis_out.port_tvalid$_DFF_PN0_", "_105025_", "_105027_", "_105028_", "_105029_", "_105030_", "_105031_",
+  "_105033_", "_105034_", "_116227_", "_116228_", "_116229_", "_116230_", "_116231_", "_116300_", "_116301_",
+  "_116302_", "_116303_", "_116304_", "_116305_", "_116306_", "_116307_", "_116308_", "_116309_", "_116312_",
+  "_116313_", "_116317_", "_116319_", "_116320_", "_116321_", "_116322_", "_116323_", "_116324_", "_116329_",
+  "_117514_", "_117522_", "place11138", "place9663",
 ]
-reason = "PENDING"
+reason = "the four new registers (two port registers and the two bist_mode synchronizer stages) join the clk tree as new sinks; the 37 cells removed are the gates and buffers of release 1.0 that drove only the replaced logic (the two output NOR gates, the old next-state logic of the delay buffer's ready count, the input's ready register and bist_mode_q), each left without a load when its register took its new cone"
 
 # Modes
 [[mode]]
