@@ -299,6 +299,46 @@ foreach line $removed {
   puts "ECO: removed $line"
 }
 
+# Tap each net of release 1.0 that new cells load through a buffer of its own beside the net's driver, so that the
+# release's paths see one more pin. Without taps, run r18's first layout missed setup by 53 ps on the sequencer's
+# paths through the delay buffer's job handshake, whose nets the new cones loaded with long wires. The clear
+# inverter keeps its direct tap of the reset synchronizer.
+set new_set [dict create]
+foreach inst $created {
+  dict set new_set [$inst getName] 1
+}
+set tapped [dict create]
+foreach inst $created {
+  if {[string match ${prefix}port_clear_driver* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [dict exists $new_set [[$driver getInst] getName]]} continue
+    dict lappend tapped [$net getName] $iterm
+  }
+}
+set count 0
+dict for {name iterms} $tapped {
+  set net [$block findNet $name]
+  set origin [[driver_of $net] getInst]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] ${prefix}tap$count]
+  set tap_net [odb::dbNet_create $block ${prefix}tap_net$count]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $tap_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  $buffer setLocation {*}[$origin getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend created $buffer
+  touch $net
+  touch $tap_net
+  incr count
+}
+puts "ECO: $count nets of the release tapped by a buffer beside their drivers"
+
 # Place each output's new cells beside its buffer, and the rest at the middle of what they connect
 set new_names [dict create]
 foreach inst $created {
@@ -656,6 +696,10 @@ foreach gap $gaps {
   }
 }
 puts "ECO: [llength $fillers] fillers, $restored put back, [llength $gaps] places refilled with $added_fillers fillers"
+
+# Fill the places of the removed cells too. Run r18's first layout left them empty, and sign-off's LVS found an
+# n-well there that reached no tap.
+filler_placement -prefix ${prefix}FILL_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 

@@ -213,7 +213,7 @@ reason = "held stable while the acknowledge is high, and taken only after the ac
 [[crossing]]
 scheme = "synchroniser"
 from = ["bist_mode"]
-to = ["u_bist_mode_sync.meta", "u_bist_mode_sync.q"]
+to = ["u_bist_mode_sync.meta"]
 reason = "memory-test mode pin, which changes while clk runs, through a two-flop synchronizer whose one output holds the pixel input and allows BIST starts"
 
 [[crossing]]
