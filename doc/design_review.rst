@@ -140,9 +140,10 @@ assertion, release, minimum and short reset pulses, ``bist``, the scan chains, c
        closed. With ``m_axis_tready`` low and a beat offered, ``port_tvalid`` would then fall before the beat is
        taken.
      - serious if gated
-     - The ECO stage traces the clock of each register whose D net it copies and stops unless ``clk`` reaches it
-       through buffers alone. Both are ungated.
-     - ECO stage logs of runs r12 and r14. Proof ``make eco1-proof``.
+     - The ECO stage copies each new register's own next-state cone from the patched netlist, where the port
+       registers are clocked from ``clk`` alone, and takes a gate of release 1.0 only where its logic has the same
+       structure, so no register's D net stands in for another's next state.
+     - Sign-off ``equiv`` on runs r18 and r19. Proof ``make eco2-proof``.
    * - ER-2
      - The routed database is filled, so no site beside an output buffer is free for the new cells.
      - moderate
@@ -162,8 +163,9 @@ assertion, release, minimum and short reset pulses, ``bist``, the scan chains, c
    * - ER-5
      - Repair on the changed nets may resize or remove their locked drivers, which breaks the frozen placement.
      - moderate
-     - Every cell and net that the ECO does not change is held (``dont_touch``) during repair, so only buffers are
-       added.
+     - During repair every net that no new cell drives is held (``dont_touch``), and every cell but the new ones, the
+       registers whose D pins take a new cone and the output buffers, which stay locked in place. Sign-off counts any
+       resized cell.
      - Sign-off ``frozen`` on release 1.1.
    * - ER-6
      - Joined at the port, the new cone would drive the port net beside its buffer, and the old gates would keep
@@ -197,7 +199,8 @@ assertion, release, minimum and short reset pulses, ``bist``, the scan chains, c
        outputs.
      - moderate
      - A k-induction proof of both outputs against release 1.0's gated handshakes, from reset with ``rst_n`` free.
-     - ``make eco1-proof``, also run by CI and sign-off. It fails on a patch without the reset term.
+     - ``make eco2-proof`` (``tests/port_registers/run.sh``), also run by CI and sign-off. It fails on a patch
+       without the reset term.
    * - ER-11
      - The target covers every output in every model, but run r10 gave figures for two only.
      - moderate
@@ -213,7 +216,7 @@ assertion, release, minimum and short reset pulses, ``bist``, the scan chains, c
    * - ER-13
      - The frozen start is a build product, and the plan did not say where the patch lives.
      - minor
-     - ``make eco1`` depends on release 1.0's ``final`` stage. The patch is ``eco/eco1.patch``, applied to a copy.
+     - ``make eco2`` depends on release 1.0's ``final`` stage. The patch is ``eco/eco2.patch``, applied to a copy.
      - ``make signoff`` from a clean checkout.
    * - ER-14
      - Logic on ``pixel_enable`` ahead of the clears could glitch them.

@@ -112,7 +112,7 @@ Size
 
 The requirements give the block's size as about 50,000 standard cells, and that is the target. The block misses it.
 Release 1.0 has 71,969 cells after synthesis (run r11), 43.9% over, and 86,705 placed cells with taps, clock tree and
-repair buffers. Release 1.1 has 72,274 cells after synthesis (run r14).
+repair buffers. Release 1.1 has 72,035 cells after synthesis (run r18).
 
 ``make signoff`` checks the synthesized netlist of each release against the target (``flow/check_size.py``, check
 ``size-cells``). It counts every standard cell, buffers and ties included, with macros, taps, fill and decaps aside,
@@ -799,15 +799,19 @@ each use. ``flow/eco2.tcl`` then:
    and drives the port registers' clears from a new inverter placed at the reset synchronizer, whose output the
    inverter takes ahead of its buffer tree;
 #. removes every gate left without a load, the ECO's own copies included;
+#. taps each net of release 1.0 that new cells load through a buffer of its own placed at the net's driver, so that
+   the release's paths see one more pin and not the new cones' wires (in run r18, without taps, six of the
+   sequencer's endpoints missed setup by up to 53 ps);
 #. places each output's new cells beside its buffer and the other new cells at the middle of what they connect, and
    hangs each new register on the ``clk`` leaf net of the nearest flip-flop that ``clk`` reaches through buffers
    alone;
-#. legalizes the new cells with every other cell locked, and repairs slew, load and timing with every other cell and
-   net held, so that only buffers on the new and changed nets are added;
+#. legalizes the new cells with every other cell locked, and repairs slew, load and timing on the nets that new cells
+   drive, with every other net held and every cell but the new ones, the changed registers and the output buffers
+   held;
 #. destroys the wires of every net whose pins changed and of every net whose M1 or M2 wires cross a new cell,
    finishes the incremental global route, and runs the detailed router;
-#. puts back each filler that no new cell overlaps, fills the rest, and writes ``5_route.odb`` of the flow variant
-   ``eco2``, which ``make eco2-final`` finishes as release 1.0 was finished.
+#. puts back each filler that no new cell overlaps, fills the rest and the places of the removed cells, and writes
+   ``5_route.odb`` of the flow variant ``eco2``, which ``make eco2-final`` finishes as release 1.0 was finished.
 
 Functional ECO 1's stage (``flow/eco1.tcl``, ``flow/eco1_cones.py``, ``eco/eco1.patch``), which added the port
 registers alone, is no longer built.
