@@ -113,7 +113,7 @@ ECO2_SYNTH := $(ECO2_WORK)/results/asap7/slaney_bnr/base/1_2_yosys.v
 ECO2_RESULTS := $(FLOW_WORK)/results/asap7/slaney_bnr/eco2
 ECO2_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG)
 
-.PHONY: eco2-rtl eco2-synth eco2-route eco2-route-run eco2-final eco2
+.PHONY: eco2-rtl eco2-synth eco2-route eco2-route-run eco2-fill eco2-final eco2
 
 # Apply the patch to fresh copies of the frozen RTL and testbench
 eco2-rtl:
@@ -132,7 +132,7 @@ eco2-synth: eco2-rtl
 
 # Copy the changed and new registers' cones into release 1.0's routed database, place, repair and route them
 eco2-route: final eco2-synth
-	@$(FLOW_STAGE) eco2-route final $(ECO2_RESULTS)/5_route.odb Routing $(FLOW_PROJECT)/flow/eco2.tcl \
+	@$(FLOW_STAGE) eco2-route final $(ECO2_RESULTS)/5_2_eco2_route.odb Routing $(FLOW_PROJECT)/flow/eco2.tcl \
 		$(FLOW_PROJECT)/flow/eco2_cones.py $(FLOW_PROJECT)/eco/eco2.registers $(ECO2_SYNTH) -- \
 		$(MAKE) --no-print-directory -f $(FLOW_PROJECT)/Makefile eco2-route-run
 
@@ -145,9 +145,16 @@ eco2-route-run:
 		$(FLOW_ORFS) FLOW_VARIANT=eco2 DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco2.tcl \
 		RUN_LOG_NAME_STEM=5_eco2 run
 
+# Fill the routed ECO database and count its changes
+eco2-fill: eco2-route
+	@$(FLOW_STAGE) eco2-fill eco2-route $(ECO2_RESULTS)/5_route.odb Routing $(FLOW_PROJECT)/flow/eco2_fill.tcl -- \
+		env ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_START_SDC=$(FLOW_RESULTS)/6_final.sdc \
+		$(FLOW_ORFS) FLOW_VARIANT=eco2 DONT_USE_CELLS="$(FLOW_DONT_USE)" RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco2_fill.tcl \
+		RUN_LOG_NAME_STEM=5_3_eco2_fill run
+
 # Finish the ECO's database as release 1.0's was finished
-eco2-final: eco2-route
-	@$(FLOW_STAGE) eco2-final eco2-route $(ECO2_RESULTS)/6_final.gds Finishing $(FLOW_PROJECT)/flow/final.tcl -- \
+eco2-final: eco2-fill
+	@$(FLOW_STAGE) eco2-final eco2-fill $(ECO2_RESULTS)/6_final.gds Finishing $(FLOW_PROJECT)/flow/final.tcl -- \
 		$(FLOW_ORFS) FLOW_VARIANT=eco2 DONT_USE_CELLS="$(FLOW_DONT_USE)" do-finish do-gds
 
 eco2: eco2-final

@@ -11,7 +11,7 @@ while [ "$1" != "--" ]; do
   shift
 done
 shift
-order=(synth floorplan gplace place cts shift-hold route eco final eco2-synth eco2-route eco2-final)
+order=(synth floorplan gplace place cts shift-hold route eco final eco2-synth eco2-route eco2-fill eco2-final)
 
 # Hash the previous stamp, the config sections, the input files and the command
 mkdir -p "$stamps"
