@@ -89,10 +89,10 @@ Causes:
   one. The entry now names the first stage alone.
 - The stage refilled only the places of fillers that new cells overlapped, and left the 37 removed cells' places
   empty, so one row's n-well had a gap with no tap beyond it. The stage now fills every empty site.
-- The new cones loaded nets of release 1.0 directly, among them the sequencer's ``v_job`` decode and the buffered
-  job handshake (``place9544``, fanout 14), with wires to gates placed at the middle of their loads. Six of the sequencer's
-  endpoints then missed by up to 53 ps, where release 1.0's worst path had +6.1 ps. Repair could not mend them,
-  since it holds the release's nets.
+- The new cones loaded nets of release 1.0 directly, among them the sequencer's ``v_job`` decode and the buffered job
+  handshake (``place9544``, fanout 14), with wires to gates placed at the middle of their loads. Six of the
+  sequencer's endpoints then missed by up to 53 ps, where release 1.0's worst path had +6.1 ps. Repair could not mend
+  them, since it holds the release's nets.
 - ``bist_mode`` has an input delay of 0 ps at least in ``shift``, and its input buffer now drives the synchronizer's
   first stage beside it with no gate between.
 

@@ -197,3 +197,39 @@ without fill, tap or decap. A record of each run that decided something sits bes
      - 0
      - 0
      - README, Status
+   * - r17
+     - a09cc96 (release 1.0's RTL and flow of e1db34b)
+     - release 1.0 rebuilt to GDS on a new machine, views equal to r10's, release 1.0's sign-off script (no
+       ``--record``), ``SIGNOFF PASS``, own checks passed but the listed size miss
+     - as r11
+     - as r11
+     - +6.1 (sign-off)
+     - 0 (sign-off)
+     - +5.1 (FF), +14.9 (shift, SS), +5.1 (shift, FF)
+     - 0
+     - 0
+     - ``r17_rebuild.rst``
+   * - r18
+     - e1db34b and ``eco/eco2.patch``, ECO stage of 43b06dd
+     - functional ECO 2 on r17's routed database, GDS, full sign-off of release 1.1 with ``--record``,
+       ``SIGNOFF FAIL`` (crossings entry, an n-well without a tap, slack)
+     - 86,907 with taps
+     - 13,068
+     - -53.3 (sign-off)
+     - -203.8 (sign-off)
+     - +3.4 (FF), -7.1 (shift, SS, ``bist_mode``), -5.4 (shift, FF)
+     - 0
+     - 0
+     - ``r18_eco2.rst``
+   * - r19
+     - e1db34b and ``eco/eco2.patch``, ECO stages of e197416
+     - functional ECO 2 again on r17's routed database, with the release's nets tapped and every empty site filled,
+       GDS, full sign-off of release 1.1 with ``--record``, ``SIGNOFF PASS``, own checks passed but the listed size miss
+     - 87,051 with taps
+     - 13,078
+     - +6.1 (sign-off)
+     - 0 (sign-off)
+     - +4.2 (FF), +14.9 (shift, SS), +4.2 (shift, FF)
+     - 0
+     - 0
+     - ``r19_eco2_taps.rst``

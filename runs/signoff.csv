@@ -31,3 +31,19 @@ slaney_bnr_eco1,setup_slack_ns,0.006109
 slaney_bnr_eco1,synth_cells,72274
 slaney_bnr_eco1,timed_endpoints,116379
 slaney_bnr_eco1,wire_length_um,622568
+slaney_bnr_eco2,bench_bist_cycles,5128
+slaney_bnr_eco2,bench_latency_cycles,324
+slaney_bnr_eco2,bench_mb_interval_cycles,96
+slaney_bnr_eco2,cell_area_um2,13078.4
+slaney_bnr_eco2,core_area_um2,56661
+slaney_bnr_eco2,die_area_um2,58456.1
+slaney_bnr_eco2,excepted_endpoints,5164
+slaney_bnr_eco2,exceptions,18
+slaney_bnr_eco2,hold_slack_ns,0.004183
+slaney_bnr_eco2,max_delays_ns,1
+slaney_bnr_eco2,period_ns,1
+slaney_bnr_eco2,power_mw,138.241
+slaney_bnr_eco2,setup_slack_ns,0.00611
+slaney_bnr_eco2,synth_cells,72035
+slaney_bnr_eco2,timed_endpoints,116386
+slaney_bnr_eco2,wire_length_um,624372
