@@ -122,8 +122,8 @@ Functional ECO 1
 ----------------
 
 The plan of functional ECO 1 (the plan, Functional ECO 1) was reviewed against the requirements and the interface
-specification alone. A first draft of the RTL patch already existed when the review began, and the findings were
-worked into the plan, the patch and the ECO stage before run r12. The cases marked ER came from that review. Its cases on reset
+specification alone. A first draft of the RTL patch already existed when the review began, and the findings were worked
+into the plan, the patch and the ECO stage before run r12. The cases marked ER came from that review. Its cases on reset
 assertion, release, minimum and short reset pulses, ``bist``, the scan chains, crossings and register names held.
 
 .. list-table::

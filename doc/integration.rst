@@ -18,7 +18,7 @@ drives ``s_axis_tready`` and ``m_axis_tvalid`` from port registers beside their 
 MBs, and ``bist_mode``, which release 1.1 synchronizes to ``clk``. The next-picture rule and the ``bist_mode`` pin of
 the interface document changed with it. Its pins, outline, placement and clock tree are release 1.0's. Its views are
 in ``views/eco2/``, and ``make handoff-eco2`` builds them into ``build/handoff-eco2/``. Release 1.1's figures below
-come from run r18, the ECO on run r17's database (release 1.0 rebuilt), signed off with release 1.1's own
+come from run r19, the ECO on run r17's database (release 1.0 rebuilt), signed off with release 1.1's own
 configuration. Where a figure is given for release 1.0 alone, release 1.1 reads the same.
 
 Views
@@ -111,7 +111,7 @@ also carry no OCV of the block's own clock tree, so sign off the top flat.
      - Release 1.1, FF
    * - ``s_axis_tready``
      - 120.8
-     - 17.8
+     - 17.7
      - 69.1
      - 9.5
    * - ``m_axis_tvalid``
@@ -121,11 +121,11 @@ also carry no OCV of the block's own clock tree, so sign off the top flat.
      - 8.8
    * - Largest of the other outputs
      - 27.6 (``scan_out[11]``)
-     - 27.6 (``scan_out[11]``)
+     - 27.6 (``scan_out``)
      - 15.1 (``scan_out``)
      - 15.1 (``scan_out``)
 
-Release 1.1's figures come from run r18 (the run record "Abstract against block timing at the ports, run r18"), and
+Release 1.1's figures come from run r19 (the run record "Abstract against block timing at the ports, run r19"), and
 release 1.0's from the same comparison on run r11's database and views, whose figures at ``s_axis_tready`` and
 ``m_axis_tvalid`` equal those of the run record for run r10. Both compare the ``shift`` models at the stream and BIST
 outputs too.
@@ -519,16 +519,16 @@ the output delays above.
      - Release 1.1, FF
    * - ``s_axis_tready``
      - 396.1
-     - 333.6
+     - 335.7
      - 204.9
-     - 175.6
+     - 176.6
    * - ``m_axis_tvalid``
      - 292.8
-     - 351.0
+     - 358.4
      - 158.4
-     - 186.3
+     - 193.2
 
-Release 1.1's figures come from run r18, and release 1.0's from run r16, the same check on run r11's database. If
+Release 1.1's figures come from run r19, and release 1.0's from run r16, the same check on run r11's database. If
 ``rst_n`` can fall less than this delay plus your capture register's setup time ahead of a ``clk`` edge, that edge may
 still take a beat.
 
@@ -653,6 +653,6 @@ do not fail the sign-off.
      - None at the ports.
    * - Early clock-to-output in the models
      - Release 1.0: up to 120.8 ps later than the block on ``s_axis_tready`` and 61.7 ps on ``m_axis_tvalid`` at SS.
-       Release 1.1: every output within 27.6 ps (run r18).
+       Release 1.1: every output within 27.6 ps (run r19).
      - With release 1.0, time the hold at the block's outputs flat. With release 1.1, leave 30 ps of margin (see
        Views).

@@ -463,10 +463,10 @@ equal to (i + a) mod 2). One operation is made on every memory each cycle, over 
 fewer words sits out the addresses that it lacks. A run takes about 5,200 cycles.
 
 A run starts from a rising edge of ``bist_start`` or from a write of 1 to BIST_CTRL.start. It starts only while
-``bist_mode`` is high, no picture is in flight, no run is in progress and the core is not initializing. The start
-rule sees ``bist_mode`` one edge after the input does, so a start is taken from E4 on, with E1 as in Input stream. Otherwise the
-pin edge is ignored and the APB write ends with ``apb_slverr``. An edge and a write in the same cycle start one run. A
-write of 0 to BIST_CTRL starts nothing and ends without ``apb_slverr``.
+``bist_mode`` is high, no picture is in flight, no run is in progress and the core is not initializing. The start rule
+sees ``bist_mode`` one edge after the input does, so a start is taken from E4 on, with E1 as in Input stream. Otherwise
+the pin edge is ignored and the APB write ends with ``apb_slverr``. An edge and a write in the same cycle start one run.
+A write of 0 to BIST_CTRL starts nothing and ends without ``apb_slverr``.
 
 BIST_FAIL has one bit per memory, set when a read of that memory returned a wrong word during the last run:
 

@@ -723,16 +723,16 @@ the clock tree and the register's faster edge. The target of 30 ps leaves about 
 clock leaf, which must also arrive within the sign-off's port skew bar of 5% of the period (50 ps) of the mean at
 the port registers.
 
-A port register equals release 1.0's gated output in every cycle. Take the ``clk`` edges after ``rst_n`` rises as
-E1, E2 and so on. ``pixel_enable`` rises at E2, the core's registered reset ``rst`` falls at E3, and the handshake
-registers, reset synchronously by ``rst``, can first be 1 after E4. A port register is held clear up to E2, loads 0
-at E3 because ``rst`` is still high there, and from E4 on loads what its handshake register loads. Before E2 the old
-gate was closed, and after E2 and after E3 the handshake register was still 0. While ``rst_n`` is low,
-``pixel_enable`` and both port registers are cleared at once, with no clock, as the gate was. The first cycle in
-which ``s_axis_tready`` can rise after a core reset therefore does not move, and the interface and the testbench
-do not change. ``tests/port_registers/run.sh`` proves the equality by k-induction for the input and output units with the
-reset synchronizer and ``rst``, from reset with ``rst_n`` free afterwards. Both handshake registers are clocked from
-``clk`` through buffers alone (the ECO stage stops otherwise), so their D nets hold their next state in every cycle.
+A port register equals the gate of its handshake register and ``pixel_enable`` in every cycle, which was release 1.0's
+output. Take the ``clk`` edges after ``rst_n`` rises as E1, E2 and so on. ``pixel_enable`` rises at E2, the core's
+registered reset ``rst`` falls at E3, and the handshake registers, reset synchronously by ``rst``, can first be 1 after
+E4. A port register is held clear up to E2, loads 0 at E3 because ``rst`` is still high there, and from E4 on loads what
+its handshake register loads. Before E2 the old gate was closed, and after E2 and after E3 the handshake register was
+still 0. While ``rst_n`` is low, ``pixel_enable`` and both port registers are cleared at once, with no clock, as the
+gate was. The first cycle in which ``s_axis_tready`` can rise after a core reset therefore does not move, and the
+interface's reset timing does not change. ``tests/port_registers/run.sh`` proves the equality by k-induction for the
+input and output units with the reset synchronizer and ``rst``, from reset with ``rst_n`` free afterwards. Each port
+register takes its own next-state cone from the patched netlist (see ECO stage).
 
 The port registers' clear is released by a ``clk`` register, so it is timed as recovery and removal within ``clk``,
 and ``rst_n`` still reaches only the synchronizer. No new clock-domain crossing arises.
@@ -810,8 +810,12 @@ each use. ``flow/eco2.tcl`` then:
    held;
 #. destroys the wires of every net whose pins changed and of every net whose M1 or M2 wires cross a new cell,
    finishes the incremental global route, and runs the detailed router;
-#. puts back each filler that no new cell overlaps, fills the rest and the places of the removed cells, and writes
-   ``5_route.odb`` of the flow variant ``eco2``, which ``make eco2-final`` finishes as release 1.0 was finished.
+#. writes ``5_2_eco2_route.odb`` of the flow variant ``eco2``.
+
+The stage ``eco2-fill`` (``flow/eco2_fill.tcl``) then fills every empty site with ``filler_placement``, as the flow's
+own fill step does, which covers the removed cells' places, counts the cells added and removed against the start
+database into ``eco2.txt``, and writes ``5_route.odb``, which ``make eco2-final`` finishes as release 1.0 was
+finished.
 
 Functional ECO 1's stage (``flow/eco1.tcl``, ``flow/eco1_cones.py``, ``eco/eco1.patch``), which added the port
 registers alone, is no longer built.

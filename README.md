@@ -6,14 +6,16 @@ DCT coefficients, filters every 8x8 block edge with a strength chosen from that 
 returns the filtered pictures on a second AXI4-Stream. It is one flat ASAP7 block at 1.0 GHz with 16 SRAM macros,
 memory BIST and 16 scan chains, configured over APB.
 
-![Routed block of release 1.1, run r14, which is release 1.0's layout (runs r10 and r11) with the ECO's 11 cells added: macros dark, registers coloured by unit, other cells grey](doc/layout.png)
+![Routed block of release 1.1, run r19, which is release 1.0's layout (runs r10, r11 and r17) with functional ECO 2's 383 cells added and 37 removed: macros dark, registers coloured by unit, other cells grey](doc/layout.png)
 
 The design is **not signed off**, because it misses the requirements' size of about 50,000 cells (see Status). Apart
 from size, every check passed. Run r11, `make signoff` from a clean checkout of commit e1db34b, gave `SIGNOFF PASS` with
 every own check of that commit passing, and `signoff run --release` passed on the same build (`runs/r11_release.rst`).
-This is release 1.0 (see Release). Release 1.1, a functional ECO on release 1.0's database, passed its own sign-off in
-run r14 (`runs/r14_eco1_clear.rst`), which also bounds the reset assertion at the two outputs that run r12's layout
-missed. Its release run, one `make signoff` from a clean checkout, has not run yet, so release 1.1 is not declared.
+This is release 1.0 (see Release). Release 1.0 has three functional faults, found after its sign-off (see Status).
+Release 1.1 mends them by functional ECO 2 on release 1.0's database, which also drives the two stream handshakes from
+port registers beside their pins (see Release 1.1). Run r19 signed off its layout with its own configuration,
+`SIGNOFF PASS` with every own check passing but the listed size miss (`runs/r19_eco2_taps.rst`). Its release run, one
+`make signoff` from a clean checkout, has not run yet, so release 1.1 is not declared.
 
 ## Targets and results
 
@@ -26,7 +28,7 @@ Every macro has a typical-only timing and power view, so timing, power and IR fi
 | Core clock, setup | 1.0 GHz at SS, 30 ps uncertainty, 5% OCV | +6.1 ps (estimate) | sign-off, run r11 |
 | Hold | SS, TT and FF, every mode | +5.1 ps at FF in every mode, +14.9 ps at SS (estimate) | sign-off, run r11 |
 | Throughput | one MB per 96 cycles | 96 cycles | bench `workload`, run r11 |
-| Latency | at most 336 cycles | 324 cycles | bench `workload`, run r11 |
+| Latency | at most 336 cycles | 324 cycles on the workload; **missed** for pictures of 2 x 1 MBs back to back, 348 cycles (RF-1 to RF-3 under Status) | bench `workload`, run r11; bench test `latency` on release 1.0's RTL (`runs/r18_eco2.rst`) |
 | Memory BIST | at most 25,000 cycles | 5,128 cycles, passing on the final netlist | bench `bist` and `gatesim`, run r11 |
 | Size | about 50,000 cells, within 10% | **missed**: 71,969 cells after synthesis (43.9% over), 86,705 placed with taps | sign-off, run r11 |
 | Outline | frozen die 418.77 x 139.59 um | 418.77 x 139.59 um (58,456 um2), 57.5% utilization | sign-off, run r11 |
@@ -42,19 +44,21 @@ Every macro has a typical-only timing and power view, so timing, power and IR fi
 | Reset to known outputs | no control output unknown | 0 of 8 unknown | four-state simulation, run r11 |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.0% branches | sign-off, run r11 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30 (100%), 17 of 20 (85%) | sign-off, run r11 |
-| CI | 20 minutes | 15.3 minutes (915 s) in a fresh clone at ecb1859 with an empty HOME and FLOW_HOME unset | `.ci/run` |
+| CI | 20 minutes | 11 minutes (10 of 10 steps) in a fresh clone at e197416 with an empty HOME and FLOW_HOME unset | `.ci/run` |
 
 ## Status
 
 Open, and listed in `signoff/pending` under `size-cells`: size. The requirements give the block as about 50,000
-cells, and the synthesized netlist of release 1.0 has 71,969 (release 1.1 72,274), 43.9% over. `make signoff` holds
+cells, and the synthesized netlist of release 1.0 has 71,969 (release 1.1 72,035), 43.9% over. `make signoff` holds
 the count to 50,000 within 10% (`flow/check_size.py`) and reports this miss as `OPEN size-cells`. The excess lies in
 the filters' staging lines and window registers, the DCT and normalization arithmetic, the line-buffer wrappers'
 input registers and the inverters on the outputs of the QN-only scan flip-flops, and no scorer count within 8 to 12
 closes the gap (`doc/plan.rst`, Size).
 
 Run r11 passed every check of the sign-off and every own check that commit e1db34b holds (floorplan, SLVT share, scan
-shift through all 16 chains, four-state reset, clock report).
+shift through all 16 chains, four-state reset, clock report). Run r17 rebuilt release 1.0 on a new machine with equal
+views, and release 1.0's sign-off script gave `SIGNOFF PASS` on it, with the recorded figures held and every own check
+passing but the listed size miss (`runs/r17_rebuild.rst`).
 
 Closed in run r10 (`runs/r10_route_slew.rst`): slew. Run r09 left 7 pins up to 0.3241 ns at FF, all loads of one net
 whose long M3 wire the global-route estimate had put at 269 ps, inside the repair's 15% margin. The repair after
@@ -72,6 +76,16 @@ of commit 68968a0 (`scripts/signoff.sh`, without `--record`) on run r11's databa
 figures held, and all 8 own checks passed, the reset assertion at 396.1 ps and 292.8 ps at SS and 204.9 ps and
 158.4 ps at FF.
 
+Open in release 1.0, and mended in release 1.1 (`doc/design_review.rst`, Faults found after functional ECO 1):
+
+- RF-1: after an output stall, a source pause inside an MB's chroma can make the filters read that MB's delay-buffer
+  slot before it is written, so chroma of the MB and of the edge to its left comes out wrong. The bench test
+  `stall_random` fails on release 1.0's RTL for 28 of 30 seeds.
+- RF-2: pictures of 2 x 1 MBs back to back miss the latency limit (348 cycles, 344 at 12 scorers).
+- RF-3: `bist_mode` reaches the input's ready register through logic with no synchronizer. Release 1.0 has one such
+  register, so a change of the pin at an edge cannot make the port and the acceptance disagree, but the register can
+  go metastable.
+
 Not in the sign-off, and open:
 
 - Three mutants of the control set survive, each argued equivalent in `tb/README.rst`.
@@ -81,37 +95,48 @@ Not in the sign-off, and open:
 
 ## Release 1.1
 
-Release 1.1 is functional ECO 1 on release 1.0's routed database (`doc/plan.rst`, Functional ECO 1). In release 1.0
-`s_axis_tready` and `m_axis_tvalid` come from a gate of their handshake register and the core reset synchronizer,
-which sits 145 um from the first pin, so a top timed with the models reads the hold of its capturing registers up to
-121 ps better than the silicon gives. Release 1.1 drives each output from a port register of its own beside its pin,
-loaded with the handshake register's next state and cleared asynchronously by the synchronized core reset, taken
-from an inverter of its own at the synchronizer. The outputs equal release 1.0's in every cycle: `tests/eco1/run.sh`
-proves it by k-induction for the input and output units with the reset synchronizer, taking the units' own
-assertions, which the testbench checks, as assumptions. The testbench is unchanged and passes on the patched RTL and
-on release 1.1's netlists.
+Release 1.1 is functional ECO 2 on release 1.0's routed database (`doc/plan.rst`, Functional ECO 2). It changes the
+RTL in four places:
 
-The RTL change is the patch `eco/eco1.patch`, which make applies to a copy of the frozen RTL, and `make eco1` copies
-the new registers' cones into release 1.0's `6_final.odb` (`flow/eco1.tcl`). Release 1.0's RTL and scripts are
-unchanged, so `make` still builds release 1.0, and `make signoff` builds release 1.0, then the ECO, and signs off both
-(`signoff/slaney_bnr.toml` and `signoff/slaney_bnr_eco1.toml`). Release 1.1's views are in `views/eco1/`.
+- Port registers. In release 1.0 `s_axis_tready` and `m_axis_tvalid` come from a gate of their handshake register and
+  the core reset synchronizer, which sits 145 um from the first pin, so a top timed with the models reads the hold of
+  its capturing registers up to 121 ps better than the silicon gives. Release 1.1 drives each output from a port
+  register of its own beside its pin, loaded with the handshake register's next state and cleared asynchronously by
+  the synchronized core reset, taken from an inverter of its own at the synchronizer. `tests/port_registers/run.sh`
+  proves by k-induction that each output equals its gated handshake register in every cycle.
+- RF-1. The delay buffer counts an MB as ready until its last line job is taken, not until its slot is freed.
+- RF-2. The next picture waits until at most 168 output beats of the one before remain (was 192, with pictures of one
+  and two MBs exempt). The interface gives the new rule.
+- RF-3. `bist_mode` passes a two-flop synchronizer on `clk`, whose one output holds the input and allows BIST starts.
+  The interface now lists the pin as asynchronous, with `s_axis_tready` falling at the third `clk` edge after it rises
+  and starts taken from the fourth.
 
-| Target of release 1.1 | Specification | Run r14 (stage of a9fe78a on run r11's database) | Source |
+The change is the patch `eco/eco2.patch`, which make applies to copies of the frozen RTL and testbench, and `make eco2`
+copies the cones of the new and changed registers into release 1.0's `6_final.odb` (`flow/eco2_cones.py`,
+`flow/eco2.tcl`). The patch also adds the bench tests `stall_pause`, `stall_random`, `latency` and `bist_entry`
+(`eco/README.rst`), which fail on release 1.0's RTL where they test a fault (RF-1, RF-2), and pass on release 1.1's.
+Release 1.0's RTL and scripts are unchanged, so `make` still builds release 1.0, and `make signoff` builds release
+1.0, then the ECO, and signs off both (`signoff/slaney_bnr.toml` and `signoff/slaney_bnr_eco2.toml`). Release 1.1's
+views are in `views/eco2/`. Functional ECO 1, the port registers alone (runs r12 to r15), is no longer built: its
+stage, patch and configuration (`flow/eco1.tcl`, `flow/eco1_cones.py`, `eco/eco1.patch`,
+`signoff/slaney_bnr_eco1.toml`) stay in the tree and run at commit a09cc96.
+
+| Target of release 1.1 | Specification | Run r19 (ECO stages of e197416 on run r17's database) | Source |
 |---|---|---|---|
-| Earliest output change | within 30 ps of the model arc, SS and FF, every model | 27.6 ps at most (`scan_out[11]`, SS); `s_axis_tready` 17.7 ps, `m_axis_tvalid` 16.1 ps (release 1.0: 120.8 and 61.7) | `scripts/compare_abstract.py`, `runs/abstract_r14.rst` |
-| Reset assertion | `s_axis_tready` and `m_axis_tvalid` fall within 600 ps and 550 ps of `rst_n` | 336.7 ps and 359.9 ps at SS, 176.7 ps and 194.1 ps at FF (release 1.0: 396.1 and 292.8 at SS) | `scripts/reset_assert.tcl` |
-| Frozen design | pins, pin order, outline, placement and clock tree of release 1.0 | unchanged but the 2 new clock sinks and 3 removed cells; 11 cells added, 0 resized, 305 nets rerouted | sign-off `frozen` |
-| Release 1.0's figures | as in the table above | setup +6.1 ps, hold +5.2 ps (estimates), port skew 36.0 ps, worst slew 0.299 ns, IR 1.60% and 1.74% (estimates), DRC, LVS and routing clean, BIST and scan shift pass on the final netlist | sign-off and own checks, run r14 |
+| Function | the interface's filtered picture, the latency limit, no beat lost or doubled at a change of `bist_mode` | all 16 bench items pass, with `stall_pause`, `stall_random`, `latency` (worst 322 cycles, 2 x 1 pictures back to back) and `bist_entry`; `bist_mode` reaches only its synchronizer | sign-off `bench`, `gatesim`, `equiv`, `rtl`, `crossings`; `tests/crossing/run.sh` |
+| Earliest output change | within 30 ps of the model arc, SS and FF, every model | 27.6 ps at most (`scan_out`, SS); `s_axis_tready` 17.7 ps, `m_axis_tvalid` 16.1 ps (release 1.0: 120.8 and 61.7) | `scripts/compare_abstract.py`, `runs/abstract_r19.rst` |
+| Reset assertion | `s_axis_tready` and `m_axis_tvalid` fall within 600 ps and 550 ps of `rst_n` | 335.7 ps and 358.4 ps at SS, 176.6 ps and 193.2 ps at FF (release 1.0: 396.1 and 292.8 at SS) | `scripts/reset_assert.tcl` |
+| Frozen design | pins, pin order, outline, placement and clock tree of release 1.0 | unchanged but the 4 new clock sinks and 37 removed cells; 383 cells added, 0 resized, 0 moved, 1,765 nets rerouted | sign-off `frozen` |
+| Release 1.0's figures | as in the table above | setup +6.1 ps, hold +4.2 ps at FF and +14.9 ps at SS in every mode (estimates), port skew 36.1 ps, worst slew 0.299 ns, IR 1.60% and 1.74% (estimates), power 138.2 mW (estimate), DRC, LVS and routing clean, BIST and scan shift pass on the final netlist | sign-off and own checks, run r19 |
 
-Run r12, the first layout of release 1.1, passed its sign-off too, but timed through the clear arcs it dropped
-`m_axis_tvalid` 858 ps after `rst_n` at SS, since its clears hung deep in the synchronized reset's buffer tree
-(`runs/r14_eco1_clear.rst`). Run r14 replaces it, and its sign-off (`--record`) wrote the figures that `--release`
-compares into `runs/signoff.csv`.
+Run r18, the first layout of functional ECO 2, failed three checks of its sign-off: the synchronizer's crossing entry,
+an n-well left without a tap where removed cells had stood, and setup (-53 ps on the sequencer, whose nets the new
+cones loaded directly) with hold in `shift` (-7 ps on `bist_mode`) (`runs/r18_eco2.rst`). Run r19 taps the
+release's nets through buffers of their own and fills every empty site, and its sign-off (`--record`) wrote the
+figures that `--release` compares into `runs/signoff.csv`.
 
 Open for release 1.1: its release run, one `make signoff` from a clean checkout, which rebuilds release 1.0 and then
-the ECO, and `signoff run signoff/slaney_bnr_eco1.toml --release` on the same build. Runs r12 and r14 started from
-run r11's database. Run r15 ran the ECO stage of commit c5613aa, whose file handling was tidied, on the same database
-and wrote run r14's layout and views byte for byte, without a sign-off.
+the ECO, and `signoff run signoff/slaney_bnr_eco2.toml --release` on the same build.
 
 ## Hand-off
 
@@ -127,7 +152,9 @@ The integration notes (`doc/integration.rst`) and the test guide (`doc/test.rst`
 Release 1.0 is commit e1db34b, from which run r11 built and signed off the block. The commits after it on `main`
 leave release 1.0's RTL, constraints, flow settings and stage scripts as they are and add release 1.1. At commit
 e7e309f every stage of release 1.0 in run r11's build was still up to date, since its inputs' content was unchanged.
-To build release 1.0, check out e1db34b, link `build/` to an empty folder and run `make signoff` (about 2 h 45 min at
+Run r17 rebuilt release 1.0 to GDS on a new machine with the flow of commit a09cc96 (`make final`, eight threads, 2 h
+29 min), and its LEF and Liberty views equal those in `views/` byte for byte. To build release 1.0, check out e1db34b,
+link `build/` to an empty folder and run `make signoff` (about 2 h 45 min at
 eight threads). The views for integration are then in `build/handoff/` (see Hand-off), and the LEF and Liberty views
 are also in `views/`. The BIST run and the scan shift pass on r11's final netlist (`gatesim` and `scan-shift`). At a
 later commit `make signoff` builds release 1.1 as well (see Release 1.1).
@@ -136,14 +163,14 @@ later commit `make signoff` builds release 1.1 as well (see Release 1.1).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Model tests, unit tests, the bench and its mutants through `signoff`, release 1.1's bench and proof, the workload at 12 scorers, the flow through global placement, `signoff --early` on the placed database and the floorplan check. Ends with a count of passed and failed steps. |
+| `make ci` | The test command. Model tests, unit tests, the bench and its mutants through `signoff`, release 1.1's bench, proof and synchronizer check, the workload at 12 scorers, the flow through global placement, `signoff --early` on the placed database and the floorplan check. Ends with a count of passed and failed steps. |
 | `make bench` | `signoff run signoff/slaney_bnr.toml --only lock,design,bench` |
 | `make unit` | Unit tests of the DCT, histogram, estimator, pixel path, registers and BIST (Verilator and Icarus) |
 | `make cases` | Regenerates the bench vectors in `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `shift-hold`, `route`, `eco`, `final` | The flow stages. Each stage reruns when the content of its inputs changes. `shift-hold` repairs the hold of the `pclk` registers' paths under the `shift` constraints, and `eco` repairs the routed database against its extracted wires. |
 | `make handoff`, `make handoff-views` | The views for chip integration (see Hand-off) |
-| `make eco1`, `make handoff-eco1` | Release 1.1: the ECO on release 1.0's database, and its views in `build/handoff-eco1/` |
-| `make bench-eco1`, `make eco1-proof` | Release 1.1's bench through `signoff`, and the proof that its outputs equal release 1.0's |
+| `make eco2`, `make handoff-eco2` | Release 1.1: the ECO on release 1.0's database, and its views in `build/handoff-eco2/` |
+| `make bench-eco2`, `make eco2-proof`, `make crossing-check` | Release 1.1's bench through `signoff`, the proof that its port registers equal the gated handshakes, and the check that `bist_mode` passes a two-flop synchronizer in its RTL |
 | `make signoff` | Rebuilds release 1.0 and release 1.1 to GDS and their views, then runs the project's own checks and `signoff run` in full on both. An own check that fails under its row in `signoff/pending` is reported as open, and only a failure that is not listed fails the target. |
 
 Make `build/` a link to a folder outside the checkout (for example under `/var/cache`) before you run the flow. The
@@ -163,12 +190,12 @@ with `pytest`. `.ci/run` installs `pytest` and `jq` and runs `make ci`.
 | `tb/` | Top-level testbench and the behavioural models of the three macros |
 | `model/` | Reference model (exact integer arithmetic) and the generator of the bench vectors |
 | `tests/cases/` | Bench vectors written by `model/gen_cases.py` |
-| `tests/unit/`, `tests/scan/`, `tests/xcheck/`, `tests/scorers/`, `tests/eco1/` | Unit tests, the scan shift simulation, the four-state reset simulation, the scorer-count workload, release 1.1's proof |
+| `tests/unit/`, `tests/scan/`, `tests/xcheck/`, `tests/scorers/`, `tests/port_registers/`, `tests/crossing/` | Unit tests, the scan shift simulation, the four-state reset simulation, the scorer-count workload, release 1.1's port-register proof and its synchronizer check |
 | `constraints/` | One SDC per mode (`func`, `bist`, `shift`) and the flow's |
 | `flow/` | Flow settings and scripts: floorplan, pins, power grid and IR estimate, placement, scan, clock tree, ECO, checks |
 | `scripts/` | CI and sign-off drivers, the pin table and abstract comparison scripts |
 | `signoff/` | Sign-off configuration, the locked limits and the list of open items |
-| `views/` | LEF and Liberty views of the routed block, written by `make handoff` (release 1.0) and in `views/eco1/` by `make handoff-eco1` (release 1.1) |
-| `eco/` | RTL patch of release 1.1, applied by make to a copy of `rtl/` |
+| `views/` | LEF and Liberty views of the routed block, written by `make handoff` (release 1.0) and in `views/eco2/` by `make handoff-eco2` (release 1.1) |
+| `eco/` | Patch of release 1.1, applied by make to copies of `rtl/` and `tb/`, its list of changed registers, and functional ECO 1's patch (`eco/README.rst`) |
 | `doc/` | Plan and interface specification, design review, integration notes, test guide |
 | `runs/` | Table of flow runs, a record of each run that decided something, and `signoff.csv` |
