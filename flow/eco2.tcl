@@ -31,6 +31,24 @@ proc touch {net} {
   }
 }
 
+# Drive loads from a new single-input cell placed at a given cell, fed from the loads' old net or another one
+proc insert_driver {master name net_name source iterms origin} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  set net [odb::dbNet_create $::block $net_name]
+  [$inst findITerm A] connect $source
+  [$inst findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $inst setLocation {*}[$origin getLocation]
+  $inst setPlacementStatus PLACED
+  lappend ::created $inst
+  touch $source
+  touch $net
+  return $inst
+}
+
 # Walk back from a net through buffers to the net of the gate that drives it
 proc source_net {net} {
   while 1 {
@@ -123,14 +141,14 @@ proc ungated {net} {
 
 report_slack "before, release database with the flow's estimate"
 
-# Record the fillers and take them out
-set fillers {}
+# Take the fillers out, which the fill stage puts back
+set fillers 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    incr fillers
   }
 }
-puts "ECO: [llength $fillers] fillers taken out"
+puts "ECO: $fillers fillers taken out"
 remove_fillers
 
 # Start incremental global routing from the routed database
@@ -192,19 +210,8 @@ dict for {source iterms} $clears {
   set origin [[driver_of $source] getInst]
   # Name the inverter apart from its net: a Verilog netlist can't give both one name, and run r14's first try
   # stopped the scan simulation's compile there
-  set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_R] ${prefix}port_clear_driver$count]
-  set net [odb::dbNet_create $block ${prefix}port_clear$count]
-  [$inverter findITerm A] connect $source
-  [$inverter findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  $inverter setLocation {*}[$origin getLocation]
-  $inverter setPlacementStatus PLACED
-  lappend created $inverter
-  touch $source
-  touch $net
+  set inverter [insert_driver INVx2_ASAP7_75t_R ${prefix}port_clear_driver$count ${prefix}port_clear$count $source \
+    $iterms $origin]
   puts "ECO: [llength $iterms] clears driven by [$inverter getName] beside [$origin getName]"
   incr count
 }
@@ -303,9 +310,9 @@ foreach line $removed {
 # release's paths see one more pin. Without taps, run r18's first layout missed setup by 53 ps on the sequencer's
 # paths through the delay buffer's job handshake, whose nets the new cones loaded with long wires. The clear
 # inverter keeps its direct tap of the reset synchronizer.
-set new_set [dict create]
+set new_names [dict create]
 foreach inst $created {
-  dict set new_set [$inst getName] 1
+  dict set new_names [$inst getName] 1
 }
 set tapped [dict create]
 foreach inst $created {
@@ -314,36 +321,21 @@ foreach inst $created {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
     set driver [driver_of $net]
-    if {$driver eq "NULL" || [dict exists $new_set [[$driver getInst] getName]]} continue
+    if {$driver eq "NULL" || [dict exists $new_names [[$driver getInst] getName]]} continue
     dict lappend tapped [$net getName] $iterm
   }
 }
 set count 0
 dict for {name iterms} $tapped {
   set net [$block findNet $name]
-  set origin [[driver_of $net] getInst]
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] ${prefix}tap$count]
-  set tap_net [odb::dbNet_create $block ${prefix}tap_net$count]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $tap_net
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $tap_net
-  }
-  $buffer setLocation {*}[$origin getLocation]
-  $buffer setPlacementStatus PLACED
-  lappend created $buffer
-  touch $net
-  touch $tap_net
+  set buffer [insert_driver BUFx2_ASAP7_75t_R ${prefix}tap$count ${prefix}tap_net$count $net $iterms \
+    [[driver_of $net] getInst]]
+  dict set new_names [$buffer getName] 1
   incr count
 }
 puts "ECO: $count nets of the release tapped by a buffer beside their drivers"
 
 # Place each output's new cells beside its buffer, and the rest at the middle of what they connect
-set new_names [dict create]
-foreach inst $created {
-  dict set new_names [$inst getName] 1
-}
 dict for {port reference} [dict get $cones outputs] {
   set buffer [[driver_of [[$block findBTerm $port] getNet]] getInst]
   set front [list [net_of $reference]]
