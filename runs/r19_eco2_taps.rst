@@ -99,5 +99,9 @@ crossing check. Sign-off's ``frozen`` counted ``cells_added`` 383, ``cells_remov
 The abstract comparison is in ``runs/abstract_r19.rst``. Power reads 138.2 mW and the static drop 1.60% and 1.74%,
 as in release 1.0, and the worst slew 0.2987 ns at SS. The synthesized netlist has 72,035 cells.
 
+Run r20 ran ``make eco2`` again with the stage of commit 724205b, whose new drivers share one procedure, on the same
+database and build. It rerouted the same 1,630 nets and wrote ``5_2_eco2_route.odb``, ``eco2.txt`` and
+``6_final.odb`` byte for byte equal to this run's, without a sign-off.
+
 Not done in this run: the release run, which rebuilds release 1.0 and then both ECO stages from a clean checkout and
 compares ``views/eco2`` with a rebuild. The views committed from this run were compared with themselves.

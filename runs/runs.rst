@@ -233,3 +233,14 @@ without fill, tap or decap. A record of each run that decided something sits bes
      - 0
      - 0
      - ``r19_eco2_taps.rst``
+   * - r20
+     - ECO stages of 724205b, in r19's checkout and build
+     - ``make eco2``: the ECO stages alone, equal to r19 byte for byte (no sign-off)
+     - as r19
+     - as r19
+     - as r19
+     - as r19
+     - as r19
+     - 0
+     - 0 (router)
+     - ``r19_eco2_taps.rst``
